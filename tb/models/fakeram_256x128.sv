@@ -1,0 +1,28 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [127:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [127:0] mem [256];
+
+  // an unknown address or write enable spoils every word
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if ((^{we_in, addr_in}) === 1'bx) begin
+        for (int a = 0; a < 256; a++) begin
+          mem[a] <= 'x;
+        end
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
