@@ -1,0 +1,175 @@
+=========================
+Dinant-HLU design review
+=========================
+
+The plan was reviewed before design work began, by working concrete cases through it
+and recomputing its budgets. Each row is a case that broke
+the plan, with the change made and the test or run that covers it. Rows R2-1 to R2-4
+come from a second review of the revised plan. Bench runs are named by their
+``+test`` argument, and a covering test marked "planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-1
+     - E0 and E1 cannot stall, but the request port looked only at queue room. With
+       eight lanes whose bucket A falls on eight rows of one bank and batches back to
+       back, a third lookup reaches a lane whose two queue entries are full. The
+       lookup is lost, that lane's results shift by one batch, and the unit hangs.
+     - high
+     - Three-entry lane queues with a head pointer, and three credits a lane, taken
+       at the request transfer and returned when the slot frees. ``req_ready`` needs a
+       credit in each lane.
+     - ``+test=conflict`` (back-to-back batches whose lanes collide on one bank over
+       eight rows). ``model/hlu_coalescer.m`` (lane queue overflow, credit at the
+       handshake). ``+test=workload`` (``batch_cycles``).
+   * - DR-2
+     - A seed write with LOOKUP_EN at 1 either waits for a disable that cannot cross
+       the same handshake, or is dropped, so SEED_A reads back a value that the hash
+       does not use.
+     - high
+     - Each copy carries CTRL and both seeds and is acknowledged at once. Seeds are
+       put in use only while the core is disabled and idle, and the request port stays
+       closed while SEED_PENDING is set.
+     - ``+test=registers`` (a seed written in traffic, then disable, drain and
+       enable, with the seeds of each batch checked).
+   * - DR-3
+     - A FIFO pointer behind a clock gate enabled by push never sees its synchronous
+       reset, because push is 0 throughout reset. From an all-ones start the FIFO
+       looks full and ``res_valid`` rises with garbage, or is unknown in four-state
+       simulation.
+     - high
+     - The clock-gate wrapper ORs its domain's synchronised reset into the enable.
+     - planned: four-state Icarus run in which no control output is unknown after
+       reset. Sign-off gate-level simulation of every bench run from all-ones and
+       random starts.
+   * - DR-4
+     - Stitching by location joins a synchroniser's first stage to an unrelated flop,
+       or ends a chain on a first stage, and the crossings check fails after layout.
+     - medium
+     - Each synchroniser is a fixed segment, first stage then second, never at the end
+       of a chain.
+     - CI floorplan and scan check (``scripts/check_floorplan.tcl``), which fails a
+       chain that ends on a first stage. planned: crossings check of the first full
+       sign-off run.
+   * - DR-5
+     - The valid bit is not covered by parity. A cleared row keeps its key and good
+       byte parity, so one upset of the valid bit gives a silent hit with a stale
+       action word.
+     - medium
+     - Bit 127 holds the complement of the valid bit, and a broken pair counts as bad
+       parity. PARITY_INJECT lets the bench store bad parity through the ports.
+     - ``+test=parity`` (injected byte-parity errors, with the miss, PARITY_COUNT and
+       good duplicates checked). planned: formal check on ``hlu_way_match`` that a row
+       with a broken valid pair never matches while PARITY_EN is set, since the pair
+       cannot be broken through the ports.
+   * - DR-6
+     - A lookup reads bucket B before a move's write and bucket A after the move's
+       clear, so a flow present throughout misses in both.
+     - medium
+     - T, the longest gap between the two reads of one lookup, is specified, and the
+       update that removes the old copy must follow the write of the new copy by at
+       least T cycles.
+     - ``model/hlu_coalescer.m`` (visibility, gap between bucket reads within T, a
+       moved entry is found). ``+test=update`` with ``+move_gap`` set to T (moves at
+       exactly T under heavy bank conflicts).
+   * - DR-7
+     - A batch whose lanes meet no conflict can still wait behind an older lookup in
+       its slot and show 11 to 13 cycles, so the latency limit fails although the
+       path is 8 cycles.
+     - medium
+     - A batch free of bank conflicts is defined (slot free on arrival, first
+       request won, no update on its banks), and ``latency_cycles`` counts only such
+       batches.
+     - ``+test=workload`` (``latency_cycles`` against 11). ``+test=latency`` (the
+       latency of each conflict-free batch).
+   * - DR-8
+     - A quarter turn puts the value macro's M4 pins on a horizontal edge, where no
+       M4 wire can leave them, and turns its M4 supply stripes parallel to M5.
+     - high
+     - No quarter turns. At 8 banks the value macro stands upright at the south end
+       of the compare column.
+     - CI floorplan and scan check (macro orientation). planned: first placement and
+       global route of ``hlu_bank`` with no pin-access error and all macro supply
+       pins connected.
+   * - DR-9
+     - The arbitration loop as first drawn is about 19 gate levels, about 1,050 ps
+       at SS with OCV and uncertainty, so it misses 1.0 ns and leaves no room for
+       ECO 1.
+     - high
+     - Pairwise row equality beside the pick, a head pointer in the queue and SLVT
+       allowed on the loop bring it to about 13 levels (about 790 ps). The reserve
+       for ECO 1 is set by R2-1.
+     - planned: placed timing of the loop at SS on the trial netlist.
+   * - DR-10
+     - Flat synthesis merges each table-ID compare into its 112-input AND tree, so
+       ECO 2 must force 256 XNOR outputs, about 296 cells, against a limit of 300.
+     - medium
+     - Each lane-and-way table-ID equality is its own 8-bit term in a kept module,
+       joined to the tuple match by a final AND.
+     - planned: trial synthesis of the ECO 2 patch on the A0 netlist, counting the
+       added cells.
+   * - DR-11
+     - The top's units add up to about 10,500 flops and 36,000 to 40,000 cells, about
+       twice its estimate, and nine chains of 2,000 flops cannot hold the unit's
+       flops.
+     - medium
+     - The top's size is derived from its units. Scan uses 17 chains (eight in the
+       band, one a partition, one on ``pclk``). The result FIFO depth is trimmed if the
+       throughput model allows.
+     - planned: cell count at the first synthesis, which sets ``NUM_BANKS``. CI
+       floorplan and scan check (chain count and lengths).
+   * - DR-12
+     - At 6 banks the 8-bank partition outline gives a die of 1.9:1, and reaching
+       2.5:1 needs 51 um channels or 34% utilization.
+     - medium
+     - The partition outline follows ``NUM_BANKS``. It is 95 x 217 um at 8 banks, and
+       112 x 185 um with three upright macro columns at 6.
+     - CI floorplan and scan check (aspect ratio and utilization). planned: channel
+       width in that check.
+   * - R2-1
+     - The loop's 13 levels cost about 51 ps each, and ECO 1 adds about three, or 150
+       to 180 ps. An A0 loop that closes at 900 ps meets a 100 ps reserve and ships,
+       and B0 then misses setup by 50 ps or more in a loop that must close in one
+       cycle, with only 300 cells to add.
+     - high
+     - The A0 loop must keep at least 190 ps of slack at SS. Before the RTL freeze,
+       the ECO 1 logic is applied to a trial copy of the placed A0 database and
+       timed.
+     - planned: flow run of ECO 1 on a copy of the placed A0 database, timed at SS.
+       planned: placed timing of the A0 loop against 190 ps.
+   * - R2-2
+     - To make room for K2, the slow path writes K1 into its bucket B and then writes
+       K2 over K1's way in bucket A, with no clear. A lookup of K1 whose B half was
+       read before the first write and whose A half is read after the second misses
+       in both, although K1 was installed throughout.
+     - medium
+     - The T spacing applies to any update that removes the old copy, a clear or an
+       overwrite.
+     - ``model/hlu_coalescer.m`` with its slow path set to overwrite. ``+test=update``
+       (moves that remove the old copy by clear and by overwrite).
+   * - R2-3
+     - Under B0's priority rule, a lane that has lost once can lose to a flagged lane
+       whose win moves the pointer past it, and then to the other flagged lanes. Its
+       half is served eighth after its other half, where round-robin allows at most
+       seven, so a slow path using A0's T clears the old copy too early.
+     - medium
+     - T is derived for both arbitrations, and the larger value is specified for both
+       steppings.
+     - ``model/hlu_coalescer.m`` run with A0 and with B0 arbitration
+       (``ARBITER_B0``).
+   * - R2-4
+     - PARITY_INJECT stays 1 in the ``pclk`` domain. After a core reset alone, or any
+       later APB write, the copy carries it again, so the next installed flow is
+       stored with bad parity and misses whenever it is looked up.
+     - medium
+     - An injection is armed only by a CTRL write that changes PARITY_INJECT from 0 to
+       1, and copies carry a one-shot arm bit.
+     - ``+test=parity`` (no injection after a CTRL write that leaves the bit at 1, a
+       seed copy or a core reset, and a new arm after a 0 to 1 write).

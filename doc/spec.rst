@@ -1,0 +1,928 @@
+========================
+Dinant-HLU specification
+========================
+
+Dinant-HLU is the flow lookup unit of one packet-processing engine. It holds the
+engine's table of active flows as a four-way hash table with 1,024 entries in each
+bank. It looks up batches of eight keys and returns each lane's hit, way and action
+word in batch order. A lane that finds its key in neither of its two buckets reports
+a miss, and the engine passes the packet to its slow path. The slow path installs and
+removes entries through the update port and chooses where each entry is placed.
+
+The unit is built in ASAP7 for a core clock of 1.0 GHz, as two levels. The bank
+partition ``hlu_bank`` is hardened once and placed ``NUM_BANKS`` times under the top
+``hlu``. ``NUM_BANKS`` is planned at 8 and may be 6, and it must be even so that both
+halves of the table hold the same number of banks. Behaviour at the ports and
+registers, including the outcome wherever requests meet on one resource, is specified
+in *Dinant-HLU ports and registers*.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Module
+     - Copies
+     - Contents
+   * - ``hlu_lane_front``
+     - 8
+     - Request registers of one lane and both hashes. Placed under its lane's pins.
+   * - ``hlu_lookup_core``
+     - 1
+     - Lane queues and credits, slots, per-bank round-robin arbiters, merge and replay,
+       update buffer and bank reservation, sweep after reset, parity injection flag,
+       key broadcast and write bus. Placed at the centre of the band.
+   * - ``hlu_result_path``
+     - 1
+     - Response registers, lane assembly, result FIFOs, batch information FIFO,
+       gather, skid buffer, count of batches in flight, and the hit, miss and parity
+       events. The skid buffer is placed under the result pins and the rest beside
+       the lookup core.
+   * - ``hlu_control``
+     - 1
+     - APB registers, configuration copy, counters and their snapshots, status
+       synchronisers, reset synchronisers and the reset tree. Placed at the west end.
+   * - ``hlu_bank``
+     - ``NUM_BANKS``
+     - Key and write registers, four key macros and one value macro, 32
+       lane-and-way compare units, parity check, way select, value read-modify-write,
+       clear, sweep and response registers.
+
+SRAMs, clock gates and synchronisers are instantiated only through their wrappers:
+``hlu_sram`` (``fakeram_256x128``), ``hlu_icg``, ``hlu_sync`` and ``hlu_rst_sync``.
+Inside the partition, each lane-and-way match is a kept module ``hlu_way_match``
+that joins ``hlu_tuple_match`` (104-bit equality) and ``hlu_tid_match`` (8-bit
+table-ID equality) with a final AND, for the reason given under `B0 changes and A0
+reserves`_.
+
+Pipeline
+========
+
+E0 is the rising edge of ``clk`` at which the request transfer takes place. The
+lookup path has no stall in its conflict-free case, and all lanes pass the same
+stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Edge
+     - Unit
+     - Registered at the edge
+   * - E0
+     - lane front end
+     - Key, lane-valid bit and accept flag. These registers load at each edge, so
+       that no enable fans out from ``req_valid``.
+   * - E1
+     - lane front end
+     - Row and bank of both hashes, key, lane-valid bit and valid flag.
+   * - E2
+     - lookup core
+     - The lookup is written into the lane's queue. The queue's head is the lane's
+       slot.
+   * - E3
+     - lookup core
+     - One grant per bank (operation, row, lane mask), the key broadcast and the
+       write bus.
+   * - E4
+     - partition
+     - The SRAMs capture the row straight from the partition pins, and the key
+       registers capture the eight lane keys.
+   * - E5
+     - partition
+     - Hit and way of each lane, the value row and the count of bad ways.
+   * - E6
+     - result path
+     - Response registers of all banks, with the grant information aligned to them.
+   * - E7
+     - result path
+     - Lane result (bank, then way select, then the two halves combined), pushed into
+       the lane's result FIFO.
+   * - E8
+     - result path
+     - Gather pops one entry from each lane's FIFO into the skid buffer, and
+       ``res_valid`` is high from this edge.
+
+A conflict-free batch is presented 8 cycles after E0, against the specification's
+limit of 11. The three spare cycles are kept for wire stages that placement may call
+for. A stage added later is added to all lanes, so that the lanes stay aligned.
+
+Hashing
+=======
+
+A key has 112 bits. Bits 111:104 are the table ID and bits 103:0 are the IPv4
+5-tuple, whose fields the unit does not interpret. Each lane computes two 16-bit
+hashes over the 104 tuple bits only.
+
+.. math::
+
+   h_A = M_A \cdot t \oplus \mathrm{SEED\_A} \qquad h_B = M_B \cdot t \oplus \mathrm{SEED\_B}
+
+Bit *r* of :math:`M \cdot t` is the XOR of the tuple bits selected by row *r* of the
+matrix, where bit *j* of the row selects tuple bit *j*. The matrices are the constants
+``HASH_MA`` and ``HASH_MB`` (16 rows of 104 bits) of the package ``hlu_hash_pkg``, which
+``scripts/gen_hash.tcl`` writes and which is committed with it. The generator uses a
+fixed-seed pseudo-random sequence, so a rerun reproduces the file. It keeps only rows
+with 44 to 60 of their 104 bits set, and it fails unless all 32 rows of both matrices
+are linearly independent over GF(2).
+
+``SEED_A`` and ``SEED_B`` are the seeds of the two hash tables, one 16-bit seed for each.
+The table ID stays out of the hash so that B0's wildcard match finds an entry of any
+table in the same two buckets. As a consequence, all copies of one tuple under
+different table IDs share one pair of buckets, which limits the number of tables that
+can hold one tuple at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Field
+     - 8 banks
+     - 6 banks
+   * - row in the bank
+     - ``h[7:0]``
+     - ``h[7:0]``
+   * - bank within the half
+     - ``h[9:8]``
+     - ``h[15:8] mod 3``
+   * - bank of bucket A
+     - ``hA[9:8]`` (banks 0 to 3)
+     - ``hA[15:8] mod 3`` (banks 0 to 2)
+   * - bank of bucket B
+     - ``4 + hB[9:8]`` (banks 4 to 7)
+     - ``3 + (hB[15:8] mod 3)`` (banks 3 to 5)
+
+At 6 banks the first bank of each half receives 86 of the 256 values of ``h[15:8]``
+and the other two receive 85 each. The function is ``half_bank`` in ``hlu_pkg``.
+
+Entry format
+============
+
+Way *w* of a bucket lives in key macro *w*, at the bucket's row. A key macro row has
+128 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents
+   * - 111:0
+     - Key (table ID and tuple)
+   * - 112
+     - Valid
+   * - 126:113
+     - Even parity of key byte *j* at bit 113 + *j*. The bit is the XOR of the byte's
+       eight bits.
+   * - 127
+     - Complement of the valid bit
+
+The two valid bits form the valid pair, so that a flipped valid bit is detected as
+well as a flipped key bit. A cleared row is zero except for bit 127, which is 1, and
+it has good parity. The value macro row holds the action word of way *w* at bits
+``32*w +: 32``.
+
+Lane *i* matches way *w* when the stored key equals the lane's key and the valid bit
+is 1. With PARITY_EN set, the way must also have good parity, which means that all
+14 byte parities are good and bit 127 is the complement of bit 112. A way with bad
+parity therefore never hits while PARITY_EN is set. The parity check works on the
+stored row alone, so it is computed once per way beside the 32 key compares and not
+after them.
+
+A lane hits when a way of bucket A or B matches, and the choice among matching ways
+is given in the lane result table of *Dinant-HLU ports and registers*. An injected
+write stores bit 113 (the parity of key byte 0) inverted, so that the parity check can
+be tested through the ports.
+
+Lane queues and credits
+=======================
+
+The lane front end cannot stall, because E0 and E1 have no enable from the queue. Each
+lane therefore has a queue of three entries with a head pointer, so that entries
+never move, and three credits. A credit is taken from each lane at the request
+transfer, placeholders included, and it is returned at the edge where that lane's
+slot frees. The request port is ready only while each lane holds a credit. A lane's
+lookups in E0, E1 and its queue cannot then exceed three, and the queue cannot
+overflow. With two entries the workload is estimated at about 3.25 cycles a batch,
+which is over the specification's 3.
+
+The slot holds one lookup: key, row and bank of each half, the lane-valid bit and a
+pending flag for each half. A lookup whose lane-valid bit is 0 is a placeholder. It
+has no pending half, frees at the first edge after it becomes the slot, and keeps its
+place in the lane's order with the same timing as a conflict-free lookup.
+
+Arbitration, merge and replay
+=============================
+
+In each cycle and for each bank that no update reserves, the requesters are the
+slots with a pending half in that bank. Bucket A halves request banks
+``0 .. NUM_BANKS/2-1`` and bucket B halves the others, so the two halves of one lookup
+do not meet at one bank. The bank's round-robin pointer picks the first requester at or
+after the pointer, wrapping, and then moves to the lane after the winner. Each
+requester whose row equals the winner's row is merged, and the bank's grant is the
+lookup of that row for all merged lanes. The other requesters stay pending, and each of
+them is one replay event. A slot whose two halves have both been granted, at this edge
+or earlier, frees at this edge, and the next queue entry becomes the slot in the
+following cycle. The key broadcast carries, for each lane, the key of the lane's slot
+in the cycle of the grant.
+
+Lanes of later batches enter their slots while earlier lanes still replay, so fresh
+and replayed requests meet at a bank. Each lane keeps its own order, and the result
+path returns lanes in batch order whatever the order of service. Round-robin has no
+notion of age, so a lane that finished early can take a bank ahead of an older
+straggler. A0 keeps plain round-robin, and the workload run measures the effect.
+
+Arbitration, merge and replay marking close in one cycle. The loop runs from the slot
+and pointer registers through the pick and the merge back into the pending flags and
+the head pointer. The pairwise row equality of the slots depends only on registers, so
+it is computed beside the pick and adds no level to the loop.
+
+.. list-table:: Arbitration loop, planned gate levels
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Levels
+   * - Slot fields selected from the queue by the head pointer
+     - 2
+   * - Requester of the bank (bank of the half equals the bank, half pending)
+     - 2
+   * - Round-robin pick (mask at the pointer, first of eight, choice of masked or
+       full vector)
+     - 4
+   * - Merge (OR over slots of the winner and the precomputed row equality)
+     - 2
+   * - Half served and slot free
+     - 2
+   * - Next head pointer and pending flags
+     - 1
+   * - Total
+     - 13
+
+A level costs about 51 ps at SS (0.63 V, 100 C) with 5% OCV. The loop is budgeted as
+below, and SLVT cells may be used on it within the specification's 25% share.
+
+.. list-table:: Arbitration loop budget at SS
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - A0 (ps)
+     - B0 (ps)
+   * - Flop clock to output and setup
+     - 100
+     - 100
+   * - Clock uncertainty
+     - 30
+     - 30
+   * - Logic, 13 levels in A0 and about 16 in B0
+     - 660
+     - 810 to 840
+   * - Path
+     - 790
+     - 940 to 970
+   * - Slack in the 1,000 ps period
+     - 210
+     - 30 to 60
+
+B0's priority flag adds about three levels to the loop, which cost 150 to 180 ps. The
+A0 loop must therefore keep at least 190 ps of slack at SS. A fourteenth level in A0
+would leave about 160 ps, so the loop cannot grow beyond 13 levels. The level count
+and the slack measured after synthesis and placement are entered in `Sizes and
+margins`_.
+
+The two halves of one lookup are granted independently. T is the largest number of
+cycles between the grants of the two halves of one lookup, and the macro reads follow
+the grants one edge later, so the reads are T cycles apart at most. Under A0's
+round-robin at most seven other lanes win a bank ahead of a waiting half. B0's
+priority rule can let one more win, because a half that has lost only once can lose
+to a flagged lane whose win moves the pointer past it. Update reservations stretch the
+gap between two lookup grants at a bank to as much as three cycles. T is taken from
+the coalescer model (``model/hlu_coalescer.m``), which is run with both arbitrations,
+and the larger of the two values applies to both steppings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Cycles
+     - Source
+   * - T under A0 arbitration
+     - not yet run
+     - coalescer model
+   * - T under B0 arbitration
+     - not yet run
+     - coalescer model
+   * - T, for both steppings
+     - not yet run
+     - larger of the two values above
+
+Updates
+=======
+
+An update is captured at its transfer edge U0 into a one-entry buffer, and its bank
+is reserved from the next cycle. A write is granted as a value read at U1 and as a
+write at U2. The macros have no write mask, so the partition reads the value row at
+the first operation and writes it back at the second with the action word of the
+addressed way replaced, while key macro ``upd_way`` receives the new key row. A clear
+is granted at U1 and writes the cleared row into one key macro. Lookups are not
+granted on the bank in those cycles. The next update's first operation follows the
+last operation of the previous one by at least two cycles, so the bank serves lookups
+for at least one cycle between updates and neither port can starve the other. The
+write bus holds the buffer's contents for the whole update. An accepted update
+always completes, whatever UPDATE_EN or an APB reset does meanwhile.
+
+The SRAM captures an operation one edge after its grant, so a write's new rows are
+in the macros from U3 and a clear's from U2. A batch transferred at U0 + 1 or later has
+its first grant at U0 + 4 at the earliest and reads after the update's last write.
+This gives the visibility delay V = 1 stated in *Dinant-HLU ports and registers*.
+
+Moving an entry between its buckets needs the spacing T. Let the write of the new
+copy be transferred at U and the update that removes the old copy at U'. A lookup
+misses both copies only if the half that reads the new place is granted at U + 1 or
+earlier and the other half is granted at U' + 2 or later (U' + 3 for an overwrite).
+The grants are then at least U' − U + 1 cycles apart. A spacing of U' − U ≥ T rules
+the miss out, and a clear at U' − U = T − 1 can still cause it.
+
+After a core reset the lookup core clears all key rows of all banks. For rows 0 to
+255, one row a cycle, all banks receive the sweep operation, which writes the
+cleared row into all four key macros at once. The sweep takes 256 cycles, and the
+request and update ports stay not ready until it and the configuration copy are done.
+The sweep is needed because the SRAMs hold random data at power-up, and gate-level
+simulation starts from random and from all-ones contents. The value macros are not
+swept, because a value word is read only through a valid way, and a write fills the
+value word of its way.
+
+Gather and result port
+======================
+
+The result path keeps each lane's first-served half until the other half's response
+arrives, and pushes the combined lane result into the lane's result FIFO when the last
+half is done. Each lane has a result FIFO of 8 entries, one for each batch that can
+be in flight. A batch's tag and lane-valid bits enter a batch information FIFO at E0.
+The gather stage pops one entry from each lane's FIFO at one edge, when all of them
+hold an entry, and loads the batch into a two-entry skid buffer under the result pins.
+``res_ready`` feeds registers only, and the port can pass one batch a cycle. A batch is
+in flight from its request transfer to its result transfer, and no more than 8 are in
+flight at once.
+
+Registers and clock crossings
+=============================
+
+The registers live in the ``pclk`` domain and the counters in the core domain. Their
+fields and behaviour are given in *Dinant-HLU ports and registers*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Offset
+     - Register
+     - Access
+   * - 0x00
+     - CTRL
+     - read and write
+   * - 0x04
+     - STATUS
+     - read only
+   * - 0x08
+     - SEED_A
+     - read and write
+   * - 0x0C
+     - SEED_B
+     - read and write
+   * - 0x10
+     - HIT_COUNT
+     - read only, cleared on read
+   * - 0x14
+     - MISS_COUNT
+     - read only, cleared on read
+   * - 0x18
+     - REPLAY_COUNT
+     - read only, cleared on read
+   * - 0x1C
+     - PARITY_COUNT
+     - read only, cleared on read
+
+Two four-phase handshakes and the status bits cross between the clocks. Each request
+and acknowledge wire crosses through a two-flop synchroniser (``hlu_sync``), and the
+data they qualify is held stable in its source domain for the whole handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Crossing
+     - Operation
+   * - Configuration copy
+     - The ``pclk`` side loads a holding register with the CTRL enables, both seeds and
+       an injection arm bit only while request and acknowledge are both low, and
+       raises the request. The core captures the holding register when its
+       synchronised request is high, and raises the acknowledge. The ``pclk`` side then
+       drops the request and clears the arm bit, and the core drops the acknowledge. A
+       copy starts after each APB write to CTRL, SEED_A or SEED_B, after an APB reset,
+       and whenever the core asks for one. The core asks with a level that its reset
+       sets and a capture clears, synchronised into ``pclk``.
+   * - Counter read
+     - The ``pclk`` side holds the counter select and raises the request. The core
+       takes a snapshot of the selected counter and clears it in the same cycle, so
+       that the counter keeps only that cycle's increment. It holds the snapshot and
+       raises the acknowledge. PREADY stays low until the acknowledge has crossed.
+   * - Status bits
+     - Each STATUS bit crosses alone through ``hlu_sync``.
+
+After a core reset the core ignores a request that is already high until it has seen
+the request low once. When the ``pclk`` side sees the core in reset through its own
+synchroniser of ``rst_n``, it abandons a handshake in progress by dropping the request,
+and a counter read then ends with PSLVERR.
+
+A signal that crosses into a domain is acted on within three cycles of that domain,
+two for the synchroniser and one for the register that reacts. A crossing into
+``clk`` thus takes up to 0.3 ``pclk`` periods and one into ``pclk`` up to 3. In the worst
+case a write ends just after a copy has loaded the holding register with the old
+values. That copy's request and acknowledge then rise and fall (0.3 + 3 + 0.3 + 3
+periods), and the new copy's request crosses (0.3), which makes 6.9 ``pclk`` periods.
+A value written to CTRL, SEED_A or SEED_B therefore reaches the core within 8 ``pclk``
+periods after the end of the write.
+
+The captured seeds move into the hash seed registers only in a cycle in which the
+core's copy of LOOKUP_EN is 0 and no batch is in flight, so that no batch is hashed
+with a mix of seeds. The condition is judged on the copy held before a capture, so a
+copy captured in such a cycle moves its seeds at the capture edge. The core's copy
+resets to 0, and the first copy after a core reset therefore moves its seeds at once
+and cannot leave a seed change pending. A seed change is pending while the copy's
+seeds differ from the hash seeds. The core opens the request port only while
+LOOKUP_EN is 1, no seed change is pending, the sweep is done and a configuration copy
+has been taken since the core's reset.
+
+An APB write to CTRL that changes PARITY_INJECT from 0 to 1 sets the arm bit of the
+next copy, and the core turns the arm bit into a pending flag. The next write
+operation, not a clear, carries the injection and clears the flag, and a core reset
+clears it as well. The arm bit is set by nothing else, so later copies cannot arm an
+injection again.
+
+Resets
+======
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted and released
+without regard to either clock. ASAP7 scan flops have no asynchronous reset, so each
+flop has a synchronous reset or none. Each reset is synchronised by ``hlu_rst_sync``
+(two flops without reset) in each domain that needs it. ``rst_n`` is synchronised into
+``clk`` and into ``pclk``, where the ``pclk`` side uses it to see the core in reset.
+``presetn`` is synchronised into ``pclk``. In the core, the synchronised reset reaches the
+logic through a two-stage register tree, and it reaches the partitions as their
+``rst_n`` pin. While ``scan_mode`` is 1 the synchronised resets are held inactive. The
+outcome of each reset at the ports is given in *Dinant-HLU ports and registers*.
+
+The minimum length of each reset must cover the synchronisers, the reset tree and the
+four-phase handshakes that the reset must leave at rest, with request and
+acknowledge both low, so that the first access after the reset starts from idle. A
+signal crossing into ``pclk`` is acted on within 3 ``pclk`` periods, and one crossing into
+``clk`` within 3 ``clk`` cycles, or 0.3 ``pclk`` periods. The worst case is a handshake
+caught with its acknowledge high.
+
+.. list-table:: Minimum length of ``presetn``
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ``pclk`` periods
+   * - ``presetn`` passes the ``pclk`` reset synchroniser, and the reset drops the request
+     - 3
+   * - The request low crosses into the core, which drops the acknowledge
+     - 0.3
+   * - The acknowledge low crosses back into ``pclk``
+     - 3
+   * - Handshake at rest
+     - 6.3
+
+.. list-table:: Minimum length of ``rst_n``
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ``pclk`` periods
+   * - ``rst_n`` passes the ``pclk`` synchroniser of the core reset, and the ``pclk`` side
+       drops its requests
+     - 3
+   * - The request low crosses into the core, still in reset
+     - 0.3
+   * - Handshake at rest
+     - 3.3
+
+In the core, ``rst_n`` acts within 5 ``clk`` cycles (two synchroniser stages, two tree
+stages and the sampling edge), and the core's acknowledges fall then, well inside the
+steps above. Rounded up to whole periods with one period of margin, ``presetn`` needs 8
+``pclk`` periods. ``rst_n`` is given the same minimum, so that one figure covers each reset
+alone and both together, whose steps run side by side. The minimum length of each
+reset is therefore 8 ``pclk`` periods (80 ns), alone or together. A return from ``shift``
+to ``func`` needs both resets at that length.
+
+Scan and clock gating
+=====================
+
+Scan flops (SDFH) are swapped in after synthesis, and chains are stitched by location
+within one clock domain each. There are 17 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 45 25
+
+   * - Chains
+     - Clock
+     - Contents
+     - Length, planned
+   * - 0 to 7
+     - ``clk``
+     - The band, stitched by location from west to east
+     - about 1,300 flops
+   * - 8 to 15
+     - ``clk``
+     - One partition each, through the partition's ``scan_in`` and ``scan_out``
+     - about 1,200 flops
+   * - 16
+     - ``pclk``
+     - APB registers and the ``pclk`` side of the crossings
+     - a few hundred flops
+
+The top holds about 10,500 flops and each partition about 1,200, which sets the
+lengths. At 6 banks the band takes 10 chains and the partitions 6, so that the count
+stays 17. Each synchroniser is stitched as a fixed segment, first stage then second,
+and never ends a chain, so that no chain joins a first stage to an unrelated flop.
+Scan ports sit on the west edge. The flow's constraints leave ``scan_en`` free so that
+shift paths get hold repair, and the sign-off modes hold it by case analysis.
+
+Clock gates are ``hlu_icg`` wrappers around ``ICGx1_ASAP7_75t_L``. The wrapper's enable is
+the functional enable ORed with its domain's synchronised reset, and its SE pin is
+driven by ``scan_en``. Registers behind a gate thus see their synchronous reset even
+when the functional enable stays low through the reset, as a FIFO pointer enabled by
+push does. Clock gates serve wide registers that load rarely, such as the partition's
+key and write registers.
+
+Floorplan
+=========
+
+The die is a rectangle of about 2.5:1 with the long edge north. A band along the north
+edge holds the top's logic. The partitions stand in one row below it, bank 0 to the
+west, with plain channels of at most 12 um between them, which the outlines below
+take at 12 um. The lookup core sits at the band's centre, so that no wire from it is
+longer than about 450 um. The lane front ends sit
+under their pins, and APB, the crossings and the counters sit at the west end.
+
+The partition outline follows ``NUM_BANKS``. A partition holds about 18,000 cells, about
+2,500 um², and five macros of 16.72 x 84 um, 7,022 um² together. At 46% utilization
+its core is (2,500 + 7,022) / 0.46 = 20,700 um². The die's width is ``NUM_BANKS``
+times the partition width plus the channels, and its height is the partition height
+plus the band. Solving for 2.5:1 gives the outlines below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 8 banks
+     - 6 banks
+   * - Partition outline
+     - 95 x 217 um
+     - 112 x 185 um
+   * - Band height
+     - 120 um
+     - 110 um
+   * - Die
+     - 844 x 337 um
+     - 732 x 295 um
+   * - Aspect ratio
+     - 2.50
+     - 2.48
+
+The band is wire-bound, and its height comes from the horizontal nets that cross its
+busiest cut, beside the lookup core.
+
+.. list-table:: Nets across the band's busiest cut, 8 banks
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets
+     - Count
+   * - Key broadcast
+     - 896
+   * - Write bus
+     - 147
+   * - Responses of four partitions (4 x 155)
+     - 620
+   * - Grants of four partitions (4 x 20)
+     - 80
+   * - Four lanes between their front ends and result registers and the core (4 x 180)
+     - 720
+   * - Seeds, configuration, counter events and resets
+     - about 80
+   * - Total
+     - about 2,540
+
+The band routes horizontally on M4 (48 nm pitch) and M6 (64 nm pitch), which give
+36.5 tracks per um. With 60% of them usable, the band needs 2,540 / 21.9 = 116 um,
+which is rounded up to 120 um. At 6 banks three partitions lie on each side of the
+cut, and the band needs about 108 um, rounded to 110 um.
+
+.. list-table:: Pins against edges, 8 banks
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Edge
+     - Pins
+     - Capacity
+   * - Die, north
+     - 1,430
+     - Request 938, result 330, update 160, ``clk`` and ``rst_n``. The lanes take the
+       middle half of the edge (about 422 um) on M5 and M7, which give 15,400 tracks
+       there, so the pins use 9% of them.
+   * - Die, west
+     - 115
+     - APB 79 and scan 36, on M4 and M6 along 337 um.
+   * - Partition, north
+     - 1,223
+     - Lookup 20, keys 896, write bus 147, response 155, clock, reset and scan 5, on
+       M3 and M5 (48.6 tracks per um). Along 95 um they use 26% of the tracks, and
+       22% along 112 um at 6 banks.
+
+Each lane's request and result pins sit together, 158 a lane, lane 0 to the west. The
+update port's pins lie east of lane 7, and ``clk`` and ``rst_n`` sit at the centre of the
+north edge. Pin placement is a script that reads the order from one committed table.
+Each partition copy is placed unturned and unmirrored, so that its pins meet the band
+in the same order.
+
+A macro is never turned by a quarter. Its signal pins are on M4 along one long edge and
+its supply stripes are M4 across it, and a quarter turn would put the pins where no
+M4 wire can leave them and turn the stripes parallel to M5. At 8 banks the key macros
+stand in two columns along the partition's west and east edges, two to a column. The
+west column is mirrored, so that both columns face a central compare column of about
+55 um with their pin edges. The value macro stands upright at the south end of that
+column with its pins toward one of the gaps beside it. At 6 banks the wider and shorter
+outline takes three upright columns of macros, two high. The key, write and response
+registers sit in a strip under the partition's pin edge. The first placement's
+congestion map decides the final arrangement.
+
+Power grid and IR drop
+======================
+
+Partitions route on M1 to M6. Their grid has rails on M1 and M2 along the rows, M5
+straps across the rows and over the macros, where they reach the macros' M4 stripes,
+and M6 straps that are the partition's supply pins. The top routes signals on M1 to
+M7, and M8 and M9 carry power only. Its grid runs M9 vertically and M8 horizontally
+over the die, fed at bump sites on M9. M7 straps over the partitions reach their M6
+pins, and sparse M5 and M6 straps in the band leave its tracks for signals. The lookup
+core is the densest spot, at about 2.5 W/mm², so the band's straps are closer there.
+
+The drops of the two levels add, so the specification's static limit of 3% per rail
+is shared between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Share
+     - Drop at 0.7 V
+   * - ``hlu_bank``
+     - 1%
+     - 7 mV, from the partition's M6 pins to its cells and macros
+   * - ``hlu``
+     - 2%
+     - 14 mV, from the bumps to the partitions' M6 pins and to the band's cells
+
+The analysis takes 3 mW for each SRAM macro, which makes 120 mW for the 40 macros at 8
+banks. The unit's power is estimated at about 220 mW.
+
+Clock structure
+===============
+
+``clk`` enters at the centre of the north edge. A top-level trunk runs west and east
+along the band's south side with a tap at each partition's clock pin. The partition's
+own insertion delay, read from its timing views, is taken off its tap, so that band
+and partition registers see the same arrival. ASAP7 has one RC set, so the trunk's wire
+delay does not shrink at FF as its buffers do, and the far partitions are checked for
+hold at FF in flat timing. SRAM clock pins hang on the partition's register tree. The
+port registers are placed on leaves near the mean arrival, because the port budgets
+count from it. ``pclk`` enters on the west edge and serves only the west end.
+
+Partition port budgets
+======================
+
+The partition's outputs are registered, and so are its key inputs. The row, operation,
+lane mask and write controls go straight through a small decode to the SRAM pins,
+whose registers capture them at E4. Budgets count from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Inputs, latest arrival
+     - 550 ps
+     - The top's E3 register (clock to output about 50 ps) drives up to about 450 um
+       of repeated wire, at about 1 ps per um at SS with OCV. The partition keeps
+       1,000 − 550 − 30 (uncertainty) − 55 (SRAM setup of 50 ps with its 10% derate)
+       = 365 ps for the decode and the wire to its farthest macro.
+   * - Inputs, earliest arrival
+     - 60 ps
+     - The SRAM's 50 ps hold at FF plus 8 ps of hold uncertainty, rounded up, with no
+       credit for the decode. The top's paths to the partition pins must be at least
+       this long at FF.
+   * - Outputs, latest departure
+     - 200 ps
+     - Response register clock to output and a buffer to the pin. The top keeps
+       1,000 − 200 − 30 − 20 (setup) = 750 ps to bring the response up to about 450 um
+       to its E6 registers.
+   * - Outputs, earliest departure
+     - 0 ps
+     - Outputs change only after the clock edge, and the top checks hold on its side.
+
+The compare path runs from the SRAM output through the 112-bit compare and the way
+select into the response registers. It keeps 150 ps of slack for B0.
+
+.. list-table:: Compare path budget at SS
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - ps
+   * - SRAM clock to output, 218 ps typical with a 10% derate
+     - 240
+   * - Wire into the compare column and fan-out of each stored bit to eight lanes
+     - 100
+   * - XOR and a four-level AND tree over 112 bits, 5 levels
+     - 255
+   * - Final AND with valid, parity and table ID, 1 level
+     - 51
+   * - Lowest matching way and hit, 2 levels
+     - 102
+   * - Setup and uncertainty
+     - 50
+   * - Path
+     - about 800
+   * - Slack in the 1,000 ps period
+     - about 200
+
+Latency and throughput
+======================
+
+The latency of a batch is the number of ``clk`` cycles from its request transfer edge
+(E0) to the edge from which ``res_valid`` presents it. A batch is free of bank
+conflicts when each of its lanes finds its slot free on arrival, both halves of each
+lane win at their first request, no update holds their banks, and ``res_ready`` has
+been high so that no earlier batch holds the result port. An update that holds a bank
+counts as a bank conflict. The specification's limit of 11 cycles applies to such
+batches, and the design gives 8.
+
+Throughput is measured by the workload run. Each batch has eight valid lanes, with
+four distinct installed flows and four lanes that repeat one of them. ``batch_cycles``
+is the mean number of cycles between batch completions (result transfers) over the
+sustained window. The specification asks for at most 3 cycles at 8 banks and at most
+4 at 6 banks. The planning estimate is about 2.4 cycles at 8 banks and 2.6 at 6. The
+run prints ``FIGURE batch_cycles``, ``FIGURE banks`` and ``FIGURE latency_cycles``, the last
+being the longest latency among batches free of bank conflicts.
+
+Sizes and margins
+=================
+
+Sizes that synthesis, placement or the models will measure are stated at their
+planned values, and the measured values are entered beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 30 18
+
+   * - Item
+     - Planned
+     - Basis
+     - Measured
+   * - Partition cells
+     - 18,000
+     - Specification's estimate, limit 36,000
+     - not yet measured
+   * - Top's own cells
+     - 36,000 to 40,000
+     - Counted from its units, about 10,500 flops, limit 40,000
+     - not yet measured
+   * - Cells in all, 8 banks
+     - about 182,000
+     - 8 x 18,000 plus the top
+     - not yet measured
+   * - Cells in all, 6 banks
+     - about 146,000
+     - 6 x 18,000 plus the top
+     - not yet measured
+   * - ``NUM_BANKS``
+     - 8
+     - The count nearest 164,000 placed cells, from the first synthesis
+     - not yet chosen
+   * - Lane queue
+     - 3 entries
+     - `Lane queues and credits`_
+     -
+   * - Result FIFO
+     - 8 entries
+     - Batches in flight
+     -
+   * - Conflict-free latency
+     - 8 cycles
+     - `Pipeline`_, limit 11
+     - not yet measured
+   * - ``batch_cycles``, 8 banks
+     - about 2.4
+     - Planning estimate, limit 3
+     - not yet measured
+   * - Arbitration loop
+     - 13 levels, 790 ps
+     - At least 190 ps of slack at SS
+     - not yet measured
+   * - Compare path
+     - about 800 ps
+     - At least 150 ps of slack at SS
+     - not yet measured
+   * - T
+     - from the model
+     - `Arbitration, merge and replay`_
+     - not yet run
+   * - ECO 1 cells added
+     - at most 300
+     - Trial synthesis on the A0 netlist
+     - not yet measured
+   * - ECO 2 cells added
+     - about 70
+     - Trial synthesis on the A0 netlist
+     - not yet measured
+   * - SLVT share
+     - at most 25% of cells
+     - Specification's limit
+     - not yet measured
+   * - Band height
+     - 120 um
+     - `Floorplan`_
+     -
+   * - Partition outline
+     - 95 x 217 um
+     - `Floorplan`_
+     -
+
+At 8 banks the total is about 18,000 over the 164,000 cells of the specification, and
+at 6 banks about 18,000 under it, so the choice rests on the counted cells.
+
+B0 changes and A0 reserves
+==========================
+
+B0 adds two changes as ECOs on the routed A0 databases. A0 ships without them. Each ECO
+adds at most 300 cells and moves at most 1,000 at its level. Macros, pins and the power
+grid stay fixed, and new flops join existing clock leaves and scan chains. Each ECO is
+proved equivalent to the patched RTL and signed off against the same targets, under
+the configurations ``hlu_b0`` and ``hlu_bank_b0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - ECO
+     - Level
+     - Change
+   * - 1
+     - ``hlu``
+     - A flag per lane is set when the lane was replayed in each of the last two
+       passes. At a bank, flagged requesters win over unflagged ones, with
+       round-robin among the flagged.
+   * - 2
+     - ``hlu_bank``
+     - A request whose table ID is all ones matches a stored entry of any table ID.
+
+A0 keeps these reserves for B0:
+
+- The arbitration loop keeps at least 190 ps of slack at SS. Before the RTL is frozen,
+  the ECO 1 logic is applied to a trial copy of the placed A0 database and timed.
+- The compare path keeps at least 150 ps of slack at SS.
+- Each lane-and-way table-ID equality is its own 8-bit term in a kept module, joined
+  to the tuple match by a final AND, so that ECO 2 changes only that AND's inputs and
+  stays near 70 cells. Flat synthesis would otherwise merge the table-ID compare into
+  the 112-input AND tree and leave 256 XNOR outputs to force.
+- Spare cells of about 1% of the cells are placed in the lookup core and in each
+  compare column, with room for placement beside them.
+
+B0's priority rule lengthens T, so T is derived for both arbitrations and the larger
+value is specified for both steppings.
+
+Verification
+============
+
+An untimed SystemVerilog reference model (``tb/hlu_ref_model.sv``) is written from this
+specification and serves as the testbench's scoreboard. The self-checking testbench is
+also written from the specification, in at most twelve runs. Two Murphi models are run
+by ``make model`` outside CI, at the smallest size at which requests collide.
+``model/hlu_coalescer.m`` follows the coalescer cycle by cycle, with lane queues and
+credits, slots, round-robin under both arbitrations, merge, replay, update reservation,
+lane order and gather, and it checks the visibility rules V and T. ``model/hlu_ports.m``
+models the messages of the request, result and update ports, where a message that a
+state does not expect is an error. Both check ownership, data, order and deadlock.
