@@ -1,0 +1,295 @@
+# holds a placed database and the flow's settings to the floorplan and scan targets
+# usage: openroad -no_init -exit scripts/check_floorplan.tcl  with LEVEL, ODB and CONFIG in the environment
+
+set level $::env(LEVEL)
+set config_file $::env(CONFIG)
+read_db $::env(ODB)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures 0
+set checked 0
+
+proc report_item {name passed detail} {
+    global failures checked
+    incr checked
+    if {$passed} {
+        puts "pass $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# targets by level
+if {$level eq "hlu_bank"} {
+    set utilization_range {0.44 0.60}
+    set aspect_range {}
+    set top_layer M6
+    set pin_layers {M3 M5}
+    set north_patterns {*}
+    set west_patterns {}
+    set max_chain_flops 1300
+    set chains_expected 1
+} elseif {$level eq "hlu"} {
+    set utilization_range {0.40 0.75}
+    set aspect_range {2.25 2.75}
+    set top_layer M7
+    set pin_layers {M3 M5 M4 M6}
+    set north_patterns {clk rst_n req_* res_* upd_*}
+    set west_patterns {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}
+    set max_chain_flops 1300
+    set chains_expected 17
+} else {
+    puts "FAIL level: unknown level $level"
+    exit 1
+}
+
+# flow settings: routing layers
+set text [read [open $config_file]]
+if {[regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> layer]} {
+    report_item routing_layer [expr {$layer eq $top_layer}] "MAX_ROUTING_LAYER $layer, target $top_layer"
+} else {
+    report_item routing_layer 0 "MAX_ROUTING_LAYER is not set in $config_file"
+}
+
+# outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {[llength $aspect_range] == 2} {
+    set aspect [expr {$die_width / $die_height}]
+    lassign $aspect_range low high
+    report_item aspect [expr {$aspect >= $low && $aspect <= $high}] [format "%.2f:1 (%.1f x %.1f um), target %s to %s with the long edge north" $aspect $die_width $die_height $low $high]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_SPACER}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+lassign $utilization_range low high
+report_item utilization [expr {$utilization >= $low && $utilization <= $high}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), range %.0f to %.0f%%" [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
+
+# macros: placed, upright or mirrored only, inside the core, no overlap, no cell in the keep-out
+set bad_orient {}
+set outside {}
+set unplaced {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        lappend bad_orient "[$inst getName] [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+        lappend unplaced [$inst getName]
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside [$inst getName]
+    }
+}
+report_item macro_orientation [expr {[llength $bad_orient] == 0}] "[llength $macros] macros, quarter-turned: [join $bad_orient {, }]"
+report_item macro_placed [expr {[llength $unplaced] == 0}] "unplaced: [join $unplaced {, }]"
+report_item macro_inside [expr {[llength $outside] == 0}] "outside the core: [join $outside {, }]"
+
+set overlaps {}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend overlaps "[[lindex $macros $i] getName]/[[lindex $macros $j] getName]"
+        }
+    }
+}
+report_item macro_overlap [expr {[llength $overlaps] == 0}] "overlapping pairs: [join $overlaps {, }]"
+
+# keep-out: no standard cell within the macro halo
+set halo_um [expr {[info exists ::env(KEEPOUT_UM)] ? $::env(KEEPOUT_UM) : 1.0}]
+set halo [expr {int($halo_um * $dbu) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set c [$inst getBBox]
+    foreach macro $macros {
+        set m [$macro getBBox]
+        if {[$c xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$c xMax] && [$c yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$c yMax]} {
+            incr intruders
+        }
+    }
+}
+report_item keepout [expr {$intruders == 0}] "$intruders cells within $halo_um um of a macro"
+
+# pins: sides and layers
+proc pin_side {bterm} {
+    global die
+    set sides {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box yMax] == [$die yMax]} {
+                lappend sides [list north $layer [expr {([$box xMin] + [$box xMax]) / 2}]]
+            } elseif {[$box xMin] == [$die xMin]} {
+                lappend sides [list west $layer [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } elseif {[$box yMin] == [$die yMin]} {
+                lappend sides [list south $layer 0]
+            } elseif {[$box xMax] == [$die xMax]} {
+                lappend sides [list east $layer 0]
+            }
+        }
+    }
+    return [lindex $sides 0]
+}
+
+proc matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set wrong_side {}
+set wrong_layer {}
+set unplaced_pins {}
+set positions [dict create]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set side [pin_side $bterm]
+    if {$side eq ""} {
+        lappend unplaced_pins $name
+        continue
+    }
+    lassign $side edge layer position
+    dict set positions $name $position
+    if {[matches $name $west_patterns]} {
+        set expected west
+    } elseif {[matches $name $north_patterns]} {
+        set expected north
+    } else {
+        set expected none
+    }
+    if {$edge ne $expected} {
+        lappend wrong_side "$name ($edge)"
+    }
+    if {$layer ni $pin_layers} {
+        lappend wrong_layer "$name ($layer)"
+    }
+}
+report_item pins_placed [expr {[llength $unplaced_pins] == 0}] "[llength $unplaced_pins] signal pins off the die edge: [lrange $unplaced_pins 0 9]"
+report_item pin_sides [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] pins on the wrong edge: [lrange $wrong_side 0 9]"
+report_item pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] pins off layers $pin_layers: [lrange $wrong_layer 0 9]"
+
+# top: lane order along the north edge, lane 0 west, update port east of lane 7
+if {$level eq "hlu"} {
+    set previous -1
+    set order_ok 1
+    set detail {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set xs {}
+        for {set bit [expr {112 * $lane}]} {$bit < 112 * ($lane + 1)} {incr bit} {
+            if {[dict exists $positions "req_key\[$bit\]"]} {
+                lappend xs [dict get $positions "req_key\[$bit\]"]
+            }
+            }
+        if {[llength $xs] == 0} {
+            set order_ok 0
+            lappend detail "lane $lane has no placed key pins"
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        if {$low <= $previous} {
+            set order_ok 0
+            lappend detail "lane $lane starts west of lane [expr {$lane - 1}]"
+        }
+        set previous $high
+    }
+    set update_xs {}
+    dict for {name x} $positions {
+        if {[string match upd_* $name]} {
+            lappend update_xs $x
+        }
+    }
+    if {[llength $update_xs] == 0 || [tcl::mathfunc::min {*}$update_xs] <= $previous} {
+        set order_ok 0
+        lappend detail "update pins are not east of lane 7"
+    }
+    report_item pin_order $order_ok "lane order west to east: [join $detail {; }]"
+}
+
+# scan chains: trace each chain from its scan_in port through SI pins
+set chains 0
+set longest 0
+set chain_faults {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set last_name ""
+    set visited [dict create]
+    while {$net ne "NULL"} {
+        set next_inst ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set next_inst [$iterm getInst]
+                break
+            }
+        }
+        if {$next_inst eq ""} {
+            break
+        }
+        if {[dict exists $visited [$next_inst getName]]} {
+            lappend chain_faults "[$bterm getName] loops at [$next_inst getName]"
+            break
+        }
+        dict set visited [$next_inst getName] 1
+        incr length
+        set last_name [$next_inst getName]
+        set net "NULL"
+        foreach iterm [$next_inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    if {$length > 0} {
+        incr chains
+    }
+    set longest [expr {max($longest, $length)}]
+    if {[regexp {sync.*stage1|stage1.*sync|sync_q\[0\]} $last_name]} {
+        lappend chain_faults "[$bterm getName] ends on a synchroniser first stage ($last_name)"
+    }
+}
+report_item scan_chains [expr {$chains == $chains_expected}] "$chains stitched chains, expected $chains_expected"
+report_item scan_length [expr {$chains > 0 && $longest <= $max_chain_flops}] "longest chain $longest flops, limit $max_chain_flops"
+report_item scan_structure [expr {[llength $chain_faults] == 0}] [join $chain_faults {; }]
+
+puts "floorplan check $level: $checked checks, $failures failed"
+if {$failures > 0} {
+    exit 1
+}
