@@ -61,6 +61,8 @@ module hlu_bank
   logic [KEY_W-1:0] write_key_q;
   logic [ACTION_W-1:0] write_action_q;
   logic write_inject_q;
+  logic [WAY_W-1:0] write_way_q;
+  logic write_next_q;
 
   hlu_icg u_write_icg (
     .clk(clk),
@@ -74,6 +76,16 @@ module hlu_bank
     write_key_q <= wr_key;
     write_action_q <= wr_action;
     write_inject_q <= wr_inject;
+    write_way_q <= wr_way;
+  end
+
+  // a write always follows its value read, so the write data select is registered there
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_next_q <= 1'b0;
+    end else begin
+      write_next_q <= op_value_read;
+    end
   end
 
   // write data
@@ -82,8 +94,8 @@ module hlu_bank
   logic [ROW_BITS-1:0] value_data;
 
   hlu_bank_write u_write (
-    .write(op_write),
-    .way(wr_way),
+    .write(write_next_q),
+    .way(write_way_q),
     .key(write_key_q),
     .inject(write_inject_q),
     .action(write_action_q),
