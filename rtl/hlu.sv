@@ -1,0 +1,257 @@
+module hlu
+  import hlu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic req_valid,
+  output logic req_ready,
+  input  logic [NUM_LANES*KEY_W-1:0] req_key,
+  input  logic [NUM_LANES-1:0] req_lane_valid,
+  input  logic [NUM_LANES*TAG_W-1:0] req_tag,
+  output logic res_valid,
+  input  logic res_ready,
+  output logic [NUM_LANES-1:0] res_lane_valid,
+  output logic [NUM_LANES-1:0] res_hit,
+  output logic [NUM_LANES-1:0] res_bucket,
+  output logic [NUM_LANES*WAY_W-1:0] res_way,
+  output logic [NUM_LANES*ACTION_W-1:0] res_action,
+  output logic [NUM_LANES*TAG_W-1:0] res_tag,
+  input  logic upd_valid,
+  output logic upd_ready,
+  input  logic upd_clear,
+  input  logic [BANK_W-1:0] upd_bank,
+  input  logic [ROW_W-1:0] upd_row,
+  input  logic [WAY_W-1:0] upd_way,
+  input  logic [KEY_W-1:0] upd_key,
+  input  logic [ACTION_W-1:0] upd_action,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic psel,
+  input  logic penable,
+  input  logic pwrite,
+  input  logic [7:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic pready,
+  output logic pslverr,
+  input  logic scan_en,
+  input  logic scan_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  localparam int BAND_CHAINS = SCAN_CHAINS - NUM_BANKS - 1;
+
+  // control, registers and resets
+  logic rst;
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic lookup_open;
+  logic update_en;
+  logic parity_en;
+  logic [HASH_W-1:0] seed_a;
+  logic [HASH_W-1:0] seed_b;
+  logic cfg_ready;
+  logic inject_arm;
+  logic sweep_done;
+  logic pipeline_empty;
+  logic update_idle;
+  logic core_idle;
+  logic [3:0] ev_hit;
+  logic [3:0] ev_miss;
+  logic [4:0] ev_replay;
+  logic [5:0] ev_parity;
+
+  hlu_control u_control (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .sweep_done(sweep_done),
+    .pipeline_empty(pipeline_empty),
+    .update_idle(update_idle),
+    .core_idle(core_idle),
+    .ev_hit(ev_hit),
+    .ev_miss(ev_miss),
+    .ev_replay(ev_replay),
+    .ev_parity(ev_parity),
+    .rst(rst),
+    .bank_rst_n(bank_rst_n),
+    .lookup_open(lookup_open),
+    .update_en(update_en),
+    .parity_en(parity_en),
+    .seed_a(seed_a),
+    .seed_b(seed_b),
+    .cfg_ready(cfg_ready),
+    .inject_arm(inject_arm)
+  );
+
+  // request handshake
+  logic credit_ok;
+  logic batch_ok;
+  logic accept;
+
+  assign req_ready = credit_ok & batch_ok & lookup_open;
+  assign accept = req_valid & req_ready;
+
+  // lane front ends
+  logic [NUM_LANES-1:0] fe_valid;
+  logic [NUM_LANES-1:0] fe_lane_valid;
+  logic [NUM_LANES-1:0][KEY_W-1:0] fe_key;
+  logic [NUM_LANES-1:0][ROW_W-1:0] fe_row_a;
+  logic [NUM_LANES-1:0][HALF_BANK_W-1:0] fe_bank_a;
+  logic [NUM_LANES-1:0][ROW_W-1:0] fe_row_b;
+  logic [NUM_LANES-1:0][HALF_BANK_W-1:0] fe_bank_b;
+
+  for (genvar i = 0; i < NUM_LANES; i++) begin : gen_lane
+    hlu_lane_front u_lane_front (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .accept(accept),
+      .key_in(req_key[KEY_W*i +: KEY_W]),
+      .lane_valid_in(req_lane_valid[i]),
+      .seed_a(seed_a),
+      .seed_b(seed_b),
+      .fe_valid(fe_valid[i]),
+      .fe_lane_valid(fe_lane_valid[i]),
+      .fe_key(fe_key[i]),
+      .fe_row_a(fe_row_a[i]),
+      .fe_bank_a(fe_bank_a[i]),
+      .fe_row_b(fe_row_b[i]),
+      .fe_bank_b(fe_bank_b[i])
+    );
+  end
+
+  // lookup core
+  logic [NUM_BANKS-1:0][2:0] bank_op;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] bank_row;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] bank_lanes;
+  logic [NUM_LANES-1:0][KEY_W-1:0] key_bcast;
+  logic [WAY_W-1:0] wr_way;
+  logic [KEY_W-1:0] wr_key;
+  logic [ACTION_W-1:0] wr_action;
+  logic wr_inject;
+  logic [NUM_LANES-1:0] lane_done;
+  logic [NUM_LANES-1:0] lane_placeholder;
+
+  hlu_lookup_core u_lookup_core (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .req_accept(accept),
+    .fe_valid(fe_valid),
+    .fe_lane_valid(fe_lane_valid),
+    .fe_key(fe_key),
+    .fe_row_a(fe_row_a),
+    .fe_bank_a(fe_bank_a),
+    .fe_row_b(fe_row_b),
+    .fe_bank_b(fe_bank_b),
+    .upd_valid(upd_valid),
+    .upd_clear(upd_clear),
+    .upd_bank(upd_bank),
+    .upd_row(upd_row),
+    .upd_way(upd_way),
+    .upd_key(upd_key),
+    .upd_action(upd_action),
+    .update_en(update_en),
+    .cfg_ready(cfg_ready),
+    .inject_arm(inject_arm),
+    .upd_ready(upd_ready),
+    .credit_ok(credit_ok),
+    .bank_op(bank_op),
+    .bank_row(bank_row),
+    .bank_lanes(bank_lanes),
+    .key_bcast(key_bcast),
+    .wr_way(wr_way),
+    .wr_key(wr_key),
+    .wr_action(wr_action),
+    .wr_inject(wr_inject),
+    .lane_done(lane_done),
+    .lane_placeholder(lane_placeholder),
+    .ev_replay(ev_replay),
+    .sweep_done(sweep_done),
+    .update_idle(update_idle),
+    .core_idle(core_idle)
+  );
+
+  // bank partitions
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] resp_hit;
+  logic [NUM_BANKS-1:0][NUM_LANES*WAY_W-1:0] resp_way;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0] resp_value;
+  logic [NUM_BANKS-1:0][2:0] resp_parity_errors;
+  logic [NUM_BANKS-1:0] bank_scan_out;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
+    hlu_bank u_bank (
+      .clk(clk),
+      .rst_n(bank_rst_n[b]),
+      .look_op(bank_op[b]),
+      .look_row(bank_row[b]),
+      .look_lanes(bank_lanes[b]),
+      .look_parity_en(parity_en),
+      .key_lane(key_bcast),
+      .wr_way(wr_way),
+      .wr_key(wr_key),
+      .wr_action(wr_action),
+      .wr_inject(wr_inject),
+      .scan_en(scan_en),
+      .scan_in(scan_in[BAND_CHAINS + b]),
+      .scan_out(bank_scan_out[b]),
+      .resp_hit(resp_hit[b]),
+      .resp_way(resp_way[b]),
+      .resp_value(resp_value[b]),
+      .resp_parity_errors(resp_parity_errors[b])
+    );
+  end
+
+  // result path
+  hlu_result_path u_result_path (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .req_accept(accept),
+    .req_tag(req_tag),
+    .req_lane_valid(req_lane_valid),
+    .bank_op(bank_op),
+    .bank_lanes(bank_lanes),
+    .lane_done(lane_done),
+    .lane_placeholder(lane_placeholder),
+    .resp_hit(resp_hit),
+    .resp_way(resp_way),
+    .resp_value(resp_value),
+    .resp_parity_errors(resp_parity_errors),
+    .res_ready(res_ready),
+    .res_valid(res_valid),
+    .res_lane_valid(res_lane_valid),
+    .res_hit(res_hit),
+    .res_bucket(res_bucket),
+    .res_way(res_way),
+    .res_action(res_action),
+    .res_tag(res_tag),
+    .batch_ok(batch_ok),
+    .pipeline_empty(pipeline_empty),
+    .ev_hit(ev_hit),
+    .ev_miss(ev_miss),
+    .ev_parity(ev_parity)
+  );
+
+  // scan chains
+  // Chains 0 to 7 run through the band and chain 16 through the pclk domain, stitched by the flow.
+  // Chains 8 to 15 are the partitions' own.
+  assign scan_out[BAND_CHAINS-1:0] = '0;
+  assign scan_out[BAND_CHAINS+NUM_BANKS-1:BAND_CHAINS] = bank_scan_out;
+  assign scan_out[SCAN_CHAINS-1] = 1'b0;
+
+endmodule

@@ -1,0 +1,64 @@
+module hlu_reset_tree
+  import hlu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic scan_mode,
+  output logic rst,
+  output logic [NUM_BANKS-1:0] bank_rst_n,
+  output logic prst,
+  output logic core_down
+);
+
+  // core domain
+  logic core_sync;
+  logic core_stage_q;
+  logic core_rst_q;
+
+  hlu_rst_sync u_core_sync (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .scan_mode(scan_mode),
+    .rst(core_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    core_stage_q <= core_sync;
+    core_rst_q <= core_stage_q;
+  end
+
+  assign rst = core_rst_q;
+
+  // one register for each partition
+  // The keep attribute stops synthesis from merging them, so that each can be placed beside its partition.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_reset
+    logic bank_rst_n_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n_q <= ~core_stage_q;
+    end
+
+    assign bank_rst_n[b] = bank_rst_n_q;
+  end
+
+  // apb domain
+  // The apb logic is small and slow, so it takes the synchronised reset without a pipeline.
+  hlu_rst_sync u_apb_sync (
+    .clk(pclk),
+    .rst_n_in(presetn),
+    .scan_mode(scan_mode),
+    .rst(prst)
+  );
+
+  // core reset as seen from the apb domain
+  hlu_rst_sync u_core_view_sync (
+    .clk(pclk),
+    .rst_n_in(rst_n),
+    .scan_mode(scan_mode),
+    .rst(core_down)
+  );
+
+endmodule
