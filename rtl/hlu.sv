@@ -47,6 +47,7 @@ module hlu
   // control, registers and resets
   logic rst;
   logic [NUM_BANKS-1:0] bank_rst_n;
+  logic port_open;
   logic lookup_open;
   logic update_en;
   logic parity_en;
@@ -88,6 +89,7 @@ module hlu
     .ev_parity(ev_parity),
     .rst(rst),
     .bank_rst_n(bank_rst_n),
+    .port_open(port_open),
     .lookup_open(lookup_open),
     .update_en(update_en),
     .parity_en(parity_en),
@@ -102,7 +104,7 @@ module hlu
   logic batch_ok;
   logic accept;
 
-  assign req_ready = credit_ok & batch_ok & lookup_open;
+  assign req_ready = credit_ok & batch_ok & lookup_open & port_open;
   assign accept = req_valid & req_ready;
 
   // lane front ends
@@ -145,6 +147,7 @@ module hlu
   logic wr_inject;
   logic [NUM_LANES-1:0] lane_done;
   logic [NUM_LANES-1:0] lane_placeholder;
+  logic update_ready;
 
   hlu_lookup_core u_lookup_core (
     .clk(clk),
@@ -168,7 +171,7 @@ module hlu
     .update_en(update_en),
     .cfg_ready(cfg_ready),
     .inject_arm(inject_arm),
-    .upd_ready(upd_ready),
+    .upd_ready(update_ready),
     .credit_ok(credit_ok),
     .bank_op(bank_op),
     .bank_row(bank_row),
@@ -217,6 +220,14 @@ module hlu
   end
 
   // result path
+  logic result_valid;
+  logic [NUM_LANES-1:0] result_lane_valid;
+  logic [NUM_LANES-1:0] result_hit;
+  logic [NUM_LANES-1:0] result_bucket;
+  logic [NUM_LANES*WAY_W-1:0] result_way;
+  logic [NUM_LANES*ACTION_W-1:0] result_action;
+  logic [NUM_LANES*TAG_W-1:0] result_tag;
+
   hlu_result_path u_result_path (
     .clk(clk),
     .rst(rst),
@@ -233,19 +244,31 @@ module hlu
     .resp_value(resp_value),
     .resp_parity_errors(resp_parity_errors),
     .res_ready(res_ready),
-    .res_valid(res_valid),
-    .res_lane_valid(res_lane_valid),
-    .res_hit(res_hit),
-    .res_bucket(res_bucket),
-    .res_way(res_way),
-    .res_action(res_action),
-    .res_tag(res_tag),
+    .res_valid(result_valid),
+    .res_lane_valid(result_lane_valid),
+    .res_hit(result_hit),
+    .res_bucket(result_bucket),
+    .res_way(result_way),
+    .res_action(result_action),
+    .res_tag(result_tag),
     .batch_ok(batch_ok),
     .pipeline_empty(pipeline_empty),
     .ev_hit(ev_hit),
     .ev_miss(ev_miss),
     .ev_parity(ev_parity)
   );
+
+  // update and result ports closed in the first cycle of the core reset
+  // The units' ready and valid flops are reset one edge after rst rises, so the port gate covers that cycle. An
+  // update that the lookup core takes in it is cleared by the same reset.
+  assign upd_ready = update_ready & port_open;
+  assign res_valid = result_valid & port_open;
+  assign res_lane_valid = result_lane_valid & {NUM_LANES{port_open}};
+  assign res_hit = result_hit & {NUM_LANES{port_open}};
+  assign res_bucket = result_bucket & {NUM_LANES{port_open}};
+  assign res_way = result_way & {(NUM_LANES*WAY_W){port_open}};
+  assign res_action = result_action & {(NUM_LANES*ACTION_W){port_open}};
+  assign res_tag = result_tag & {(NUM_LANES*TAG_W){port_open}};
 
   // scan chains
   // Chains 0 to 7 run through the band and chain 16 through the pclk domain, stitched by the flow.

@@ -89,9 +89,18 @@ module hlu_cfg_copy (
   always_ff @(posedge pclk) begin
     if (prst) begin
       dirty_q <= 1'b1;
-      arm_pending_q <= 1'b0;
     end else begin
       dirty_q <= write_cfg | (dirty_q & ~load);
+    end
+  end
+
+  // injection arm
+  // An arming write counts only while the core is seen out of reset, because a core reset clears the core's own
+  // pending injection. A second arming write before the load merges with the first.
+  always_ff @(posedge pclk) begin
+    if (prst | core_down) begin
+      arm_pending_q <= 1'b0;
+    end else begin
       arm_pending_q <= arm_set | (arm_pending_q & ~load);
     end
   end
@@ -99,7 +108,6 @@ module hlu_cfg_copy (
   assign copied = (state_q == COPY_IDLE) & ~dirty_q & ~need_sync;
 
   // holding register, written only while request and ack are both low
-  // The arm field takes the pending arm at every load, so only the copy that follows an arming write carries it.
   logic hold_clk;
 
   hlu_icg u_hold_icg (
@@ -112,10 +120,24 @@ module hlu_cfg_copy (
 
   always_ff @(posedge hold_clk) begin
     hold_ctrl <= ctrl;
-    hold_arm <= arm_pending_q;
     hold_seed_a <= seed_a;
     hold_seed_b <= seed_b;
   end
+
+  // The arm field takes the pending arm at every load, so only the copy that follows an arming write carries it.
+  // A core reset seen here or an apb reset drops it. Either clear comes before the request rises or at least a pclk
+  // period after, and the core takes the field within a few clk cycles, so it never changes under a capture.
+  logic hold_arm_q;
+
+  always_ff @(posedge pclk) begin
+    if (prst | core_down) begin
+      hold_arm_q <= 1'b0;
+    end else if (load) begin
+      hold_arm_q <= arm_pending_q;
+    end
+  end
+
+  assign hold_arm = hold_arm_q;
 
   // core side
   logic request_sync;

@@ -25,6 +25,7 @@ module hlu_control
   input  logic [5:0] ev_parity,
   output logic rst,
   output logic [NUM_BANKS-1:0] bank_rst_n,
+  output logic port_open,
   output logic lookup_open,
   output logic update_en,
   output logic parity_en,
@@ -46,6 +47,7 @@ module hlu_control
     .scan_mode(scan_mode),
     .rst(rst),
     .bank_rst_n(bank_rst_n),
+    .port_open(port_open),
     .prst(prst),
     .core_down(core_down)
   );

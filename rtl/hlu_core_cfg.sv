@@ -56,14 +56,14 @@ module hlu_core_cfg (
   end
 
   // hash seeds
-  // They move only while lookups are off and no batch is in flight. A capture in that state loads them from the
-  // holding register at once, so the first copy after a core reset opens lookups even with LOOKUP_EN already set.
+  // They move whenever the lookup gate is closed and no batch is in flight, whatever the copied LOOKUP_EN, because a
+  // pending change closes the gate by itself. A capture in that state loads them from the holding register at once.
   logic [15:0] seed_a_q;
   logic [15:0] seed_b_q;
   logic lookup_open_q;
   logic seed_move;
 
-  assign seed_move = ~lookup_en_q & ~lookup_open_q & pipeline_empty;
+  assign seed_move = ~lookup_open_q & pipeline_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -8,6 +8,7 @@ module hlu_reset_tree
   input  logic scan_mode,
   output logic rst,
   output logic [NUM_BANKS-1:0] bank_rst_n,
+  output logic port_open,
   output logic prst,
   output logic core_down
 );
@@ -30,6 +31,18 @@ module hlu_reset_tree
   end
 
   assign rst = core_rst_q;
+
+  // port gate
+  // It takes the stage before rst, so that it falls at the edge at which rst rises, one edge before the units' own
+  // ready and valid flops are reset. Keep holds it apart from the partition registers, which share its input.
+  logic port_open_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_open_q <= ~core_stage_q;
+  end
+
+  assign port_open = port_open_q;
 
   // one register for each partition
   // The keep attribute stops synthesis from merging them, so that each can be placed beside its partition.
@@ -54,11 +67,25 @@ module hlu_reset_tree
   );
 
   // core reset as seen from the apb domain
-  hlu_rst_sync u_core_view_sync (
+  // The apb side follows the core's own reset rather than rst_n, so that it never sees the core up before the core
+  // has left reset, even with clk slow or stopped around the release.
+  logic core_up_q;
+  logic core_up_sync;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_q) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
+  hlu_sync u_core_up_sync (
     .clk(pclk),
-    .rst_n_in(rst_n),
-    .scan_mode(scan_mode),
-    .rst(core_down)
+    .d(core_up_q),
+    .q(core_up_sync)
   );
+
+  assign core_down = ~core_up_sync;
 
 endmodule
