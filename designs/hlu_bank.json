@@ -1,22 +1,98 @@
 {
   "top": "hlu_bank",
-  "files": ["rtl/hlu_pkg.sv", "rtl/hlu_hash_pkg.sv", "rtl/hlu_icg.sv", "rtl/hlu_sram.sv", "rtl/hlu_tid_match.sv", "rtl/hlu_tuple_match.sv", "rtl/hlu_way_match.sv", "rtl/hlu_bank.sv"],
+  "files": [
+    "rtl/hlu_pkg.sv",
+    "rtl/hlu_hash_pkg.sv",
+    "rtl/hlu_icg.sv",
+    "rtl/hlu_sram.sv",
+    "rtl/hlu_tid_match.sv",
+    "rtl/hlu_tuple_match.sv",
+    "rtl/hlu_way_match.sv",
+    "rtl/hlu_bank_parity.sv",
+    "rtl/hlu_bank_way_select.sv",
+    "rtl/hlu_bank_write.sv",
+    "rtl/hlu_bank.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hlu_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/hlu_ref_model.sv", "tb/hlu_tb.sv"],
+    "files": [
+      "rtl/hlu_apb_regs.sv",
+      "rtl/hlu_bank_arbiter.sv",
+      "rtl/hlu_batch_fifo.sv",
+      "rtl/hlu_cfg_copy.sv",
+      "rtl/hlu_control.sv",
+      "rtl/hlu_core_cfg.sv",
+      "rtl/hlu_counter_read.sv",
+      "rtl/hlu_counters.sv",
+      "rtl/hlu_gather.sv",
+      "rtl/hlu_key_bcast.sv",
+      "rtl/hlu_lane_assemble.sv",
+      "rtl/hlu_lane_front.sv",
+      "rtl/hlu_lane_queue.sv",
+      "rtl/hlu_lookup_core.sv",
+      "rtl/hlu_pair_feed.sv",
+      "rtl/hlu_reset_tree.sv",
+      "rtl/hlu_resp_regs.sv",
+      "rtl/hlu_result_fifo.sv",
+      "rtl/hlu_result_path.sv",
+      "rtl/hlu_rst_sync.sv",
+      "rtl/hlu_sweep.sv",
+      "rtl/hlu_sync.sv",
+      "rtl/hlu_update_port.sv",
+      "rtl/hlu.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/hlu_ref_model.sv",
+      "tb/hlu_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.gen_bank[0].u_bank",
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=lookup",
+      "+test=workload",
+      "+test=conflict",
+      "+test=update",
+      "+test=backpressure",
+      "+test=lanes",
+      "+test=parity",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=latency"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/hlu_ref_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/hlu_bank/config.mk", "sdc": ["flow/sdc/hlu_bank.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/hlu_bank/config.mk",
+    "sdc": [
+      "flow/sdc/hlu_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -196,19 +196,57 @@ module hlu
   logic [NUM_BANKS-1:0][2:0] resp_parity_errors;
   logic [NUM_BANKS-1:0] bank_scan_out;
 
+  // wire stage beside each pair of partitions, so that no broadcast net spans the die
+  localparam int PAIRS = NUM_BANKS / 2;
+
+  logic [NUM_BANKS-1:0][2:0] feed_op;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] feed_row;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] feed_lanes;
+  logic [PAIRS-1:0][NUM_LANES*KEY_W-1:0] feed_key;
+  logic [PAIRS-1:0][WAY_W-1:0] feed_way;
+  logic [PAIRS-1:0][KEY_W-1:0] feed_write_key;
+  logic [PAIRS-1:0][ACTION_W-1:0] feed_action;
+  logic [PAIRS-1:0] feed_inject;
+  logic [PAIRS-1:0] feed_parity_en;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : gen_feed
+    hlu_pair_feed u_feed (
+      .clk(clk),
+      .rst(rst),
+      .op_in(bank_op[2*p +: 2]),
+      .row_in(bank_row[2*p +: 2]),
+      .lanes_in(bank_lanes[2*p +: 2]),
+      .key_in(key_bcast),
+      .way_in(wr_way),
+      .write_key_in(wr_key),
+      .action_in(wr_action),
+      .inject_in(wr_inject),
+      .parity_en_in(parity_en),
+      .op_q(feed_op[2*p +: 2]),
+      .row_q(feed_row[2*p +: 2]),
+      .lanes_q(feed_lanes[2*p +: 2]),
+      .key_q(feed_key[p]),
+      .way_q(feed_way[p]),
+      .write_key_q(feed_write_key[p]),
+      .action_q(feed_action[p]),
+      .inject_q(feed_inject[p]),
+      .parity_en_q(feed_parity_en[p])
+    );
+  end
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
     hlu_bank u_bank (
       .clk(clk),
       .rst_n(bank_rst_n[b]),
-      .look_op(bank_op[b]),
-      .look_row(bank_row[b]),
-      .look_lanes(bank_lanes[b]),
-      .look_parity_en(parity_en),
-      .key_lane(key_bcast),
-      .wr_way(wr_way),
-      .wr_key(wr_key),
-      .wr_action(wr_action),
-      .wr_inject(wr_inject),
+      .look_op(feed_op[b]),
+      .look_row(feed_row[b]),
+      .look_lanes(feed_lanes[b]),
+      .look_parity_en(feed_parity_en[b / 2]),
+      .key_lane(feed_key[b / 2]),
+      .wr_way(feed_way[b / 2]),
+      .wr_key(feed_write_key[b / 2]),
+      .wr_action(feed_action[b / 2]),
+      .wr_inject(feed_inject[b / 2]),
       .scan_en(scan_en),
       .scan_in(scan_in[BAND_CHAINS + b]),
       .scan_out(bank_scan_out[b]),
@@ -217,6 +255,28 @@ module hlu
       .resp_value(resp_value[b]),
       .resp_parity_errors(resp_parity_errors[b])
     );
+  end
+
+  // grant information delayed by the wire stage, to line up with the responses
+  logic [NUM_BANKS-1:0][2:0] grant_op_q;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] grant_lanes_q;
+  logic [NUM_LANES-1:0] lane_done_q;
+  logic [NUM_LANES-1:0] lane_placeholder_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_op_q <= '0;
+      lane_done_q <= '0;
+      lane_placeholder_q <= '0;
+    end else begin
+      grant_op_q <= bank_op;
+      lane_done_q <= lane_done;
+      lane_placeholder_q <= lane_placeholder;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_lanes_q <= bank_lanes;
   end
 
   // result path
@@ -235,10 +295,10 @@ module hlu
     .req_accept(accept),
     .req_tag(req_tag),
     .req_lane_valid(req_lane_valid),
-    .bank_op(bank_op),
-    .bank_lanes(bank_lanes),
-    .lane_done(lane_done),
-    .lane_placeholder(lane_placeholder),
+    .bank_op(grant_op_q),
+    .bank_lanes(grant_lanes_q),
+    .lane_done(lane_done_q),
+    .lane_placeholder(lane_placeholder_q),
     .resp_hit(resp_hit),
     .resp_way(resp_way),
     .resp_value(resp_value),

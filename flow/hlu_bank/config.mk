@@ -13,7 +13,9 @@ export VERILOG_FILES = $(HLU_HOME)/rtl/hlu_pkg.sv \
                        $(HLU_HOME)/rtl/hlu_tid_match.sv \
                        $(HLU_HOME)/rtl/hlu_tuple_match.sv \
                        $(HLU_HOME)/rtl/hlu_way_match.sv \
-                       $(sort $(wildcard $(HLU_HOME)/rtl/hlu_bank_*.sv)) \
+                       $(HLU_HOME)/rtl/hlu_bank_parity.sv \
+                       $(HLU_HOME)/rtl/hlu_bank_way_select.sv \
+                       $(HLU_HOME)/rtl/hlu_bank_write.sv \
                        $(HLU_HOME)/rtl/hlu_bank.sv
 export SDC_FILE = $(HLU_FLOW)/sdc/hlu_bank.func.sdc
 export SYNTH_HDL_FRONTEND = slang
