@@ -7,7 +7,7 @@ MOVE_PROPERTY = "a moved entry is found"
 AGE_PROPERTY = "a lookup completes within the age bound"
 
 .PHONY: model
-model:
+model: model-ports
 	# lookup core pipeline
 	$(MODEL_RUN) coalescer_two_lanes $(COALESCER_MODEL) pass \
 	  LANES=2 BATCH_CHOICES=4 LANE_MASKS=4 MAX_BATCHES=4 TRACK_AGE=true TRACK_GAP=true
