@@ -27,18 +27,19 @@ come from a second review of the revised plan. Bench runs are named by their
        at the request transfer and returned when the slot frees. ``req_ready`` needs a
        credit in each lane.
      - ``+test=conflict`` (back-to-back batches whose lanes collide on one bank over
-       eight rows). ``model/hlu_coalescer.m`` (lane queue overflow, credit at the
-       handshake). ``+test=workload`` (``batch_cycles``).
+       eight rows). ``model/hlu_coalescer.m`` (no accepted lookup lost or
+       duplicated, credits and queue depth). ``+test=workload`` (``batch_cycles``).
    * - DR-2
      - A seed write with LOOKUP_EN at 1 either waits for a disable that cannot cross
        the same handshake, or is dropped, so SEED_A reads back a value that the hash
        does not use.
      - high
-     - Each copy carries CTRL and both seeds and is acknowledged at once. Seeds are
-       put in use only while the core is disabled and idle, and the request port stays
-       closed while SEED_PENDING is set.
-     - ``+test=registers`` (a seed written in traffic, then disable, drain and
-       enable, with the seeds of each batch checked).
+     - Each copy carries CTRL and both seeds and is acknowledged at once. A pending
+       seed change closes the request port, and the seeds are put in use once the
+       port is closed and no batch is in flight.
+     - ``+test=registers`` (a seed written in traffic, with the seeds of each batch
+       checked). The run fails, because it still expects seeds to move only while
+       the copied LOOKUP_EN is 0, and stands as an open miss. ``model/hlu_ports.m``.
    * - DR-3
      - A FIFO pointer behind a clock gate enabled by push never sees its synchronous
        reset, because push is 0 throughout reset. From an all-ones start the FIFO
@@ -76,9 +77,9 @@ come from a second review of the revised plan. Bench runs are named by their
      - T, the longest gap between the two reads of one lookup, is specified, and the
        update that removes the old copy must follow the write of the new copy by at
        least T cycles.
-     - ``model/hlu_coalescer.m`` (visibility, gap between bucket reads within T, a
-       moved entry is found). ``+test=update`` with ``+move_gap`` set to T (moves at
-       exactly T under heavy bank conflicts).
+     - ``model/hlu_arbitration.m`` (moves with a clear and with an overwrite, T =
+       26). ``+test=update`` with ``+move_gap`` set to T (moves at exactly T under
+       heavy bank conflicts).
    * - DR-7
      - A batch whose lanes meet no conflict can still wait behind an older lookup in
        its slot and show 11 to 13 cycles, so the latency limit fails although the
@@ -87,17 +88,16 @@ come from a second review of the revised plan. Bench runs are named by their
      - A batch free of bank conflicts is defined (slot free on arrival, first
        request won, no update on its banks), and ``latency_cycles`` counts only such
        batches.
-     - ``+test=workload`` (``latency_cycles`` against 11). ``+test=latency`` (the
-       latency of each conflict-free batch).
+     - ``+test=latency`` (the latency of each conflict-free batch).
+       ``+test=workload`` (``latency_cycles`` = 9 against 11).
    * - DR-8
      - A quarter turn puts the value macro's M4 pins on a horizontal edge, where no
        M4 wire can leave them, and turns its M4 supply stripes parallel to M5.
      - high
      - No quarter turns. At 8 banks the value macro stands upright at the south end
        of the compare column.
-     - CI floorplan and scan check (macro orientation). planned: first placement and
-       global route of ``hlu_bank`` with no pin-access error and all macro supply
-       pins connected.
+     - Placement of ``hlu_bank`` in run bank-p2. CI floorplan check
+       (``scripts/check_floorplan.tcl``, ``macro_orientation``).
    * - DR-9
      - The arbitration loop as first drawn is about 19 gate levels, about 1,050 ps
        at SS with OCV and uncertainty, so it misses 1.0 ns and leaves no room for
@@ -106,7 +106,8 @@ come from a second review of the revised plan. Bench runs are named by their
      - Pairwise row equality beside the pick, a head pointer in the queue and SLVT
        allowed on the loop bring it to about 13 levels (about 790 ps). The reserve
        for ECO 1 is set by R2-1.
-     - planned: placed timing of the loop at SS on the trial netlist.
+     - Unplaced loop timing at SS, 390 ps of slack. planned: placed timing of the
+       loop.
    * - DR-10
      - Flat synthesis merges each table-ID compare into its 112-input AND tree, so
        ECO 2 must force 256 XNOR outputs, about 296 cells, against a limit of 300.
@@ -123,16 +124,16 @@ come from a second review of the revised plan. Bench runs are named by their
      - The top's size is derived from its units. Scan uses 17 chains (eight in the
        band, one a partition, one on ``pclk``). The result FIFO depth is trimmed if the
        throughput model allows.
-     - planned: cell count at the first synthesis, which sets ``NUM_BANKS``. CI
-       floorplan and scan check (chain count and lengths).
+     - Cell counts of the first syntheses, in the runs record. CI floorplan and scan
+       check (chain count and lengths).
    * - DR-12
      - At 6 banks the 8-bank partition outline gives a die of 1.9:1, and reaching
        2.5:1 needs 51 um channels or 34% utilization.
      - medium
-     - The partition outline follows ``NUM_BANKS``. It is 95 x 217 um at 8 banks, and
-       112 x 185 um with three upright macro columns at 6.
-     - CI floorplan and scan check (aspect ratio and utilization). planned: channel
-       width in that check.
+     - The partition outline follows ``NUM_BANKS``, with two side columns of key
+       macros at 8 banks and three upright macro columns at 6.
+     - Not applicable at 8 banks, the count chosen. The outline follows
+       ``NUM_BANKS``.
    * - R2-1
      - The loop's 13 levels cost about 51 ps each, and ECO 1 adds about three, or 150
        to 180 ps. An A0 loop that closes at 900 ps meets a 100 ps reserve and ships,
@@ -152,8 +153,8 @@ come from a second review of the revised plan. Bench runs are named by their
      - medium
      - The T spacing applies to any update that removes the old copy, a clear or an
        overwrite.
-     - ``model/hlu_coalescer.m`` with its slow path set to overwrite. ``+test=update``
-       (moves that remove the old copy by clear and by overwrite).
+     - ``model/hlu_arbitration.m`` move runs with an overwrite, T = 26.
+       ``+test=update`` (moves that remove the old copy by clear and by overwrite).
    * - R2-3
      - Under B0's priority rule, a lane that has lost once can lose to a flagged lane
        whose win moves the pointer past it, and then to the other flagged lanes. Its
@@ -162,8 +163,8 @@ come from a second review of the revised plan. Bench runs are named by their
      - medium
      - T is derived for both arbitrations, and the larger value is specified for both
        steppings.
-     - ``model/hlu_coalescer.m`` run with A0 and with B0 arbitration
-       (``ARBITER_B0``).
+     - ``model/hlu_arbitration.m`` run with A0 and with B0 arbitration, and its
+       move runs with a clear and with an overwrite, T = 26.
    * - R2-4
      - PARITY_INJECT stays 1 in the ``pclk`` domain. After a core reset alone, or any
        later APB write, the copy carries it again, so the next installed flow is
@@ -171,5 +172,7 @@ come from a second review of the revised plan. Bench runs are named by their
      - medium
      - An injection is armed only by a CTRL write that changes PARITY_INJECT from 0 to
        1, and copies carry a one-shot arm bit.
-     - ``+test=parity`` (no injection after a CTRL write that leaves the bit at 1, a
+     - ``model/hlu_ports.m`` (an arm only from an undelivered 0 to 1 write) and the
+       control fix that drops an arm when the core is seen in reset.
+       ``+test=parity`` (no injection after a CTRL write that leaves the bit at 1, a
        seed copy or a core reset, and a new arm after a 0 to 1 write).

@@ -32,8 +32,8 @@ Clocks and resets
      - Active low. May be asserted and released at any time. Held low for at least 8
        ``pclk`` periods (80 ns).
 
-The minimum reset length holds for each reset alone and for both together, and both
-clocks must run during it. Both resets are needed at power-up, because the SRAMs and
+The minimum reset length holds for each reset alone and for both together. Both
+clocks must run during it, ``clk`` at 1.0 GHz. Both resets are needed at power-up, because the SRAMs and
 flops start from unknown values, and after a return from scan shift. The unit clears
 its table after each core reset, and the request and update ports open 256 cycles or
 more after ``rst_n`` rises. ``scan_mode`` and ``scan_en`` are tied to 0 in functional
@@ -85,7 +85,7 @@ assuming 3 mW for each SRAM macro.
 Partition reuse
 ===============
 
-``hlu_bank`` is hardened once and placed ``NUM_BANKS`` times in one row under the band,
+``hlu_bank`` is hardened once and placed eight times in one row under the band,
 unturned and unmirrored, with channels of at most 12 um. All copies use the same
 views. The top balances the clock taps against the partition's insertion delay from
 those views, so a partition rebuilt with a different insertion delay needs the top's

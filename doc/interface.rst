@@ -161,7 +161,8 @@ Request port
 
 - each lane holds a credit,
 - fewer than 8 batches are in flight,
-- the core's copy of LOOKUP_EN is 1 and no seed change is pending,
+- the core's copy of LOOKUP_EN is 1 and no seed change is pending (SEED_PENDING
+  is 0),
 - the sweep after the last core reset is done and the core holds a configuration
   copy taken since that reset.
 
@@ -312,10 +313,11 @@ write.
      - A way must have good parity to hit, and bad ways are counted. Each bucket read
        uses the value held by the core when it is granted.
    * - PARITY_INJECT
-     - A write that changes the bit from 0 to 1 arms one injection, which makes one
-       later update write store the parity bit of key byte 0 inverted. A write that
-       leaves the bit at 1 arms nothing, and neither does a copy after a core reset
-       or a seed write. To arm again, write 0 and then 1.
+     - A write that changes the bit from 0 to 1 while CORE_OUT_OF_RESET is 1 arms one
+       injection, which makes one later update write store the parity bit of key
+       byte 0 inverted. A write that leaves the bit at 1 arms nothing, and neither
+       does a copy after a core reset or a seed write. Two arming writes before the
+       arm reaches the core arm once. To arm again, write 0 and then 1.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -324,7 +326,8 @@ write.
    * - Field
      - Reads 1 when
    * - CORE_OUT_OF_RESET
-     - ``rst_n`` is high, as seen through the ``pclk`` side's synchroniser
+     - the core is out of its internal reset, as seen through the ``pclk`` side's
+       synchroniser of the core's out-of-reset flag
    * - SWEEP_DONE
      - the sweep after the last core reset is complete
    * - CONFIG_COPIED
@@ -440,13 +443,13 @@ Configuration writes in traffic
 Batches and updates transferred before the core acts on a change of LOOKUP_EN or
 UPDATE_EN complete normally. PARITY_EN takes effect per bucket read, so the lanes of a
 batch in flight may be checked under either value. The seeds in use change only in a
-cycle in which the core's copy of LOOKUP_EN is 0 and no batch is in flight, so that each
-batch is hashed with one pair of seeds. A copy captured in such a cycle puts its seeds
-in use at once. A seed written while LOOKUP_EN is 1 sets SEED_PENDING and closes the
-request port, and batches in flight complete with the old seeds. To open the port again,
-LOOKUP_EN is written 0, the unit puts the new seeds in use once no batch is in flight,
-and LOOKUP_EN is then written 1. Entries installed under the old seeds stay where they
-are, and are found only where the new seeds map them to the same buckets.
+cycle in which the request port is closed and no batch is in flight, so that each
+batch is hashed with one pair of seeds. A seed written while the port is open sets
+SEED_PENDING, which closes the port by itself, and batches in flight complete with the
+old seeds. Once no batch is in flight the new seeds are put in use, SEED_PENDING clears
+and the port opens again if LOOKUP_EN is still 1. Software need not write LOOKUP_EN
+for a seed change. Entries installed under the old seeds stay where they are, and are
+found only where the new seeds map them to the same buckets.
 
 Parity injection and updates
 ----------------------------
@@ -455,9 +458,10 @@ An armed injection applies to the first write, not clear, that the core issues a
 the arm has reached it. A write transferred later than 8 ``pclk`` periods after the end
 of the arming CTRL write carries the injection, unless an earlier write has used it. A
 write transferred before that may or may not carry it. A core reset discards an
-injection that the core holds and has not used. ``presetn`` clears PARITY_INJECT but
-not an injection that the core already holds, and an arm that has not reached the core
-when ``presetn`` is asserted may be lost.
+injection that the core holds and has not used, and an arm that has not yet reached
+the core is dropped once CORE_OUT_OF_RESET reads 0. ``presetn`` clears PARITY_INJECT
+and drops an arm that has not yet reached the core, but not an injection that the
+core already holds.
 
 Resets
 ======
@@ -503,19 +507,22 @@ the release until LOOKUP_EN and UPDATE_EN are written 1.
 Core reset
 ----------
 
-Within 5 ``clk`` cycles after ``rst_n`` falls, ``req_ready``, ``upd_ready`` and ``res_valid``
-are 0 and the ``res_*`` data outputs are 0. A transfer that takes place in those cycles
-is discarded with the rest of the state, and after power-up the outputs are undefined
-until the reset has acted. The three outputs stay 0 while ``rst_n`` is low. After the
+Within 5 ``clk`` cycles after ``rst_n`` falls, the internal core reset is asserted.
+From its first cycle ``req_ready``, ``upd_ready`` and ``res_valid`` are 0 and the
+``res_*`` data outputs are 0, so no transfer takes place in any cycle of the internal
+reset. A transfer in the cycles before it is discarded with the rest of the state, and
+after power-up the outputs are undefined until the reset has acted. The three outputs
+stay 0 while ``rst_n`` is low. After the
 release, the request and update ports stay closed through the 256-cycle sweep and
 until the core holds a new configuration copy. No request or update is therefore
 accepted in the first cycle after the release, nor in the 256 cycles that follow. The
 core's copy of LOOKUP_EN is 0 until that copy arrives, so the copy puts its seeds in
 use at once.
 
-APB accesses continue through a core reset. CORE_OUT_OF_RESET follows ``rst_n`` within 3
-``pclk`` periods. A counter read that starts within 3 ``pclk`` periods of a change of
-``rst_n`` can end either way, with PSLVERR or with the count.
+APB accesses continue through a core reset. CORE_OUT_OF_RESET falls about 4 ``pclk``
+periods after ``rst_n`` falls, and it rises only after the core has left its internal
+reset. A counter read that starts between a change of ``rst_n`` and the matching change
+of CORE_OUT_OF_RESET can end either way, with PSLVERR or with the count.
 
 APB reset
 ---------
@@ -549,8 +556,8 @@ among matching ways as in the lane result table. In A0, 0xFF is an ordinary tabl
 Partition ports
 ===============
 
-``hlu_bank`` has no parameters. Its inputs come from the top's E3 registers and are
-sampled at E4. Its outputs are registered.
+``hlu_bank`` has no parameters. Its inputs come from the E4 registers of its pair
+feed and are sampled at E5. Its outputs are registered.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +643,8 @@ receives the new key row, and the value macro receives the row read at the value
 with word ``wr_way`` replaced by ``wr_action``. A clear writes the cleared row into key
 macro ``wr_way``, and a sweep writes it into all four key macros at ``look_row``.
 
-After the E5 edge that follows a lookup, the ``resp_*`` outputs give that lookup's
+After the E6 edge that follows a lookup, the ``resp_*`` outputs give that lookup's
 result for the lanes in ``look_lanes``. ``resp_parity_errors`` is 0 when
-``look_parity_en`` was 0. After the E5 edge of any other operation, ``resp_hit`` and
+``look_parity_en`` was 0. After the E6 edge of any other operation, ``resp_hit`` and
 ``resp_parity_errors`` are 0, and ``resp_way`` and ``resp_value`` are defined only after
 a lookup.

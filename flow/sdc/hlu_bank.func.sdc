@@ -43,11 +43,11 @@ set_load 10 $outputs
 # budgets against the partition's mean clock arrival
 set outside [at_mean_arrival clk]
 
-# lookup, write bus, reset and scan from the top's E3 registers; nothing of their clock-to-output is counted
+# lookup, write bus, reset and scan from the pair feed registers; nothing of their clock-to-output is counted
 # for hold, so that the partition alone covers the SRAM's 50 ps
 set_input_delay {*}$outside -max 550 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-# responses to the top's E6 registers
+# responses to the top's E7 registers
 set_output_delay {*}$outside -max 800 $outputs
 set_output_delay {*}$outside -min 0 $outputs
