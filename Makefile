@@ -54,6 +54,7 @@ ci:
 -include model/model.mk
 -include model/ports.mk
 -include flow/flow.mk
+-include flow/top.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,54 @@
+export DESIGN_NAME = hlu
+export DESIGN_NICKNAME = hlu
+export PLATFORM = asap7
+
+HLU_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HLU_FLOW := $(HLU_HOME)/flow
+HLU_BANK_VIEWS ?= $(HLU_HOME)/build/hlu_bank/views
+
+# synthesis: the partition is a black box resolved by its Liberty view, so its own module and the
+# SRAM wrapper inside it stay out
+export VERILOG_FILES = $(HLU_HOME)/rtl/hlu_pkg.sv \
+                       $(HLU_HOME)/rtl/hlu_hash_pkg.sv \
+                       $(filter-out %/hlu_pkg.sv %/hlu_hash_pkg.sv %/hlu_bank.sv %/hlu_sram.sv, \
+                         $(sort $(wildcard $(HLU_HOME)/rtl/hlu*.sv)))
+export SDC_FILE = $(HLU_FLOW)/sdc/hlu.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CORNER = WC
+
+# LVT first gives the flops and clock buffers; RVT also holds the port drivers that the constraints name
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# partition views at both corners
+export ADDITIONAL_LEFS = $(HLU_BANK_VIEWS)/hlu_bank.lef
+export ADDITIONAL_LIBS = $(HLU_BANK_VIEWS)/hlu_bank_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HLU_BANK_VIEWS)/hlu_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HLU_BANK_VIEWS)/hlu_bank_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(HLU_FLOW)/scripts/top_outline.tcl
+export FOOTPRINT_TCL = $(HLU_FLOW)/scripts/top_pins.tcl
+export HLU_PIN_TABLE = $(HLU_FLOW)/pins/hlu_pins.csv
+export POST_FLOORPLAN_TCL = $(HLU_FLOW)/scripts/top_scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HLU_FLOW)/scripts/top_partitions.tcl
+export POST_MACRO_PLACE_TCL = $(HLU_FLOW)/scripts/top_regions.tcl
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(HLU_FLOW)/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(HLU_FLOW)/scripts/top_bumps.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(HLU_FLOW)/scripts/top_scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/top_regions_release.tcl
+export POST_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/top_place_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# final report: M8 and M9 carry the grid
+export PRE_FINAL_REPORT_TCL = $(HLU_FLOW)/scripts/top_layer_rc.tcl

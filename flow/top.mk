@@ -1,0 +1,40 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_WORK := $(TOP_ROOT)/build/hlu
+TOP_RESULTS := $(TOP_WORK)/results/asap7/hlu/base
+TOP_VIEWS := $(TOP_ROOT)/build/hlu_bank/views
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_ROOT)/flow/hlu/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: top-synth top-views top-floorplan top-place top-image
+
+top-views:
+	@for view in hlu_bank.lef hlu_bank_slow.lib hlu_bank_fast.lib; do \
+		test -f $(TOP_VIEWS)/$$view || { echo "missing partition view $(TOP_VIEWS)/$$view"; exit 1; }; \
+	done
+
+# the partition is a black box with its LEF and Liberty views; each stage runs afresh from the saved
+# database of the one before
+top-synth: top-views
+	$(TOP_ORFS) synth
+
+top-floorplan: top-views
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) do-floorplan
+
+top-place: top-views
+	$(TOP_ORFS) floorplan
+	$(TOP_ORFS) do-place
+
+top-image:
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen HLU_TOP_ODB=$(TOP_RESULTS)/3_place.odb \
+		HLU_TOP_IMAGE=$(TOP_WORK)/hlu_placed.png \
+		openroad -no_init -threads 6 -exit $(TOP_ROOT)/flow/scripts/top_image.tcl
