@@ -46,7 +46,15 @@ ci-bench-top:
 ci-bank-early:
 	$(SIGNOFF) run signoff/hlu_bank.toml -j $(JOBS) --early $(BANK_PLACED_GP) --out $(BUILD)/ci/early_bank
 
-CI_STEPS := hash ci-bench-bank ci-bench-top bank-ci-place bank-place ci-bank-floorplan fails:ci-bank-floorplan-bad ci-bank-early
+# the top is held to its constraints on its synthesized netlist, with the partition's placed views
+CI_TOP_WORK := $(abspath $(BUILD))/ci/hlu
+
+ci-top-early: bank-abstract
+	$(MAKE) --no-print-directory top-synth TOP_WORK=$(CI_TOP_WORK)
+	$(SIGNOFF) run signoff/hlu.toml -j $(JOBS) --early $(CI_TOP_WORK)/results/asap7/hlu/base/1_2_yosys.v --out $(BUILD)/ci/early_top
+
+CI_STEPS := hash ci-bench-bank ci-bench-top bank-ci-place bank-place ci-bank-floorplan fails:ci-bank-floorplan-bad \
+	ci-bank-early ci-top-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -39,8 +39,10 @@ bank-abstract:
 	$(BANK_ORFS) place
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
 	mkdir -p $(BANK_VIEWS)
-	cp $(BANK_RESULTS)/hlu_bank.lef $(BANK_RESULTS)/hlu_bank_slow.lib $(BANK_RESULTS)/hlu_bank_fast.lib $(BANK_VIEWS)/
+	cp $(BANK_RESULTS)/hlu_bank.lef $(BANK_RESULTS)/hlu_bank_slow.lib $(BANK_RESULTS)/hlu_bank_fast.lib \
+		$(BANK_RESULTS)/hlu_bank_typical.lib $(BANK_VIEWS)/
 
 bank-image:
 	$(BANK_ORFS) place

@@ -15,7 +15,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "hlu_bank"
 lef = "build/hlu_bank/views/hlu_bank.lef"
 gds = "build/hlu_bank/results/asap7/hlu_bank/base/6_final.gds"
-lib = { slow = "build/hlu_bank/views/hlu_bank_slow.lib", fast = "build/hlu_bank/views/hlu_bank_fast.lib" }
+lib = { slow = "build/hlu_bank/views/hlu_bank_slow.lib", typical = "build/hlu_bank/views/hlu_bank_typical.lib", fast = "build/hlu_bank/views/hlu_bank_fast.lib" }
 
 [[mode]]
 name = "func"
