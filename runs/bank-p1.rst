@@ -33,7 +33,7 @@ setup WNS at SS (ps)              +3.31         +2.80
 setup TNS (ps)                    0             0
 hold WNS at FF, no tree (ps)      not read      -7.87
 compare path slack (ps)           +156.8        not read
-placed cells, taps included      20,731        20,560
+placed cells, taps included       20,731        20,560
 standard-cell area (um2)          2,126         2,126
 utilization                       47.8%         47.6%
 global-route overflow             0             not run

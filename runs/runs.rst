@@ -37,3 +37,21 @@ from global routing, where it was run. DRC counts come only from detailed routin
      - not run
      - not run
      - 2,126
+   * - `top-p1 <top-p1.rst>`_
+     - hlu
+     - placement
+     - -2,081.6
+     - -8,904,540
+     - +0.09
+     - not run
+     - not run
+     - 12,702
+   * - `top-p2 <top-p2.rst>`_
+     - hlu
+     - placement repair (failed: placement did not converge)
+     - -7,763.4
+     - -24,756,200
+     - not read
+     - not run
+     - not run
+     - not read

@@ -14,23 +14,25 @@ facing the compare column, the value macro upright at the south end, and the pin
 
 ## Status
 
-This is the trial netlist: full-size RTL and testbench, both levels synthesized and placed at
-1.0 GHz. Nothing is routed and nothing is signed off. Figures come from commit `FIGURES_COMMIT`
-and the runs named beside them (records in `runs/`).
+This is the trial netlist: full-size RTL and testbench, the partition placed at 1.0 GHz with
+setup met, and the top synthesized and floorplanned but not yet placed with timing near the
+period. Nothing is routed and nothing is signed off. Figures come from the runs named beside them
+(records in `runs/`), made on the RTL of the commit that adds this table; the bench figures are from `signoff run signoff/hlu.toml --only
+lock,design,bench` on that RTL.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank placed: WNS +2.8 ps, TNS 0 | bank-p2 |
-| same, top level | TOP_WNS | TOP_RUN |
+| same, top level | first placement WNS -2,082 ps (write bus across the die); rerun with the pair feed stage: placement did not converge, WNS -7,763 ps after repair | top-p1, top-p2 |
 | hold at FF, uncertainty 8 ps | not measured after a clock tree | none |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.306 cycles (`FIGURE batch_cycles`) | bench, workload run |
-| SLVT at most 25% of cells | 0% in hlu_bank (LVT only) | bank-p2 |
+| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 29.2% of the top's own 63,897 synthesized cells, about 9% of all cells | bank-p2, top-p2 synthesis |
 | partitions start at 46% utilization | 46.0% at floorplan, 47.6% placed | bank-p2 |
-| outline about 2.5:1, long edge north, channels at most 12 um | TOP_OUTLINE | TOP_RUN |
+| outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p2 floorplan |
 | partitions M1 to M6, top to M7, M8 and M9 power | set in the flow configurations | none routed |
 | static IR drop at most 3% per rail (1% partition, 2% top) | 0.35% in hlu_bank, estimate without workload activity | bank-p1 |
-| about 164,000 placed cells and 40 SRAM macros | CELL_TOTAL | bank-p2, TOP_RUN |
+| about 164,000 placed cells and 40 SRAM macros | about 206,000: 8 x 17,822 placed in the partitions (taps aside) and 63,897 of the top's own at synthesis, over the estimate; 40 macros | bank-p2, top-p2 synthesis |
 
 ### Closed
 
@@ -40,7 +42,20 @@ and the runs named beside them (records in `runs/`).
 
 ### Open
 
-OPEN_ITEMS
+- The top is not placed on the current RTL: top-p2's global placement did not converge
+  (overflow stuck near 0.40) and repair left WNS at -7,763 ps. top-p1, on the RTL before the
+  pair feed stage, reached -2,082 ps, which the feed stage addresses.
+- The bench run `test=registers` fails: it still expects the former seed rule. It stays in the
+  bench and is listed in `signoff/pending`. The other 11 runs pass.
+- The SLVT share of the top's own cells (29.2% at synthesis) is over 25% at that level; the design
+  as a whole is about 9%, since the partitions are LVT only.
+- Not run yet: coverage, mutants, gate-level simulation, the four-state Icarus run (Icarus 13
+  does not read the hash package's array constants), scan stitching at the top, clock trees,
+  routing, the full sign-off of either level, the ECO trials (DR-10 and the ECO 1 reserve on a
+  copy of the placed database) and the placed timing of the arbitration loop (390 ps of slack
+  unplaced).
+- The total of about 206,000 cells is over the customer's estimate of 164,000; no logic was added
+  or removed to move it.
 
 ## Using it
 
@@ -50,7 +65,7 @@ required. Rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, the partition's flow through placement, the floorplan and scan check, and the early sign-off of the placed partition |
+| `make ci` | the test command: lock, design and bench checks of both levels, the partition's flow through placement, the floorplan and scan check (and the same check on a bad input, which must fail), and the early sign-off of the placed partition and of the top's synthesized netlist |
 | `make bench` | the testbench on the RTL of both levels through `signoff` |
 | `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract for the top |
 | `make top-place` | the top through placement |
