@@ -90,6 +90,10 @@ set_input_delay {*}$apb -min 0 [concat $apb_inputs $apb_scan_inputs]
 set_output_delay {*}$apb -max 4500 [concat $apb_outputs $apb_scan_outputs]
 set_output_delay {*}$apb -min 0 [concat $apb_outputs $apb_scan_outputs]
 
+# a partition's scan_in reaches only the scan input of its first flop, which takes it while scan_en is
+# high; the partition's timing view cannot see that, so its setup is not timed in functional mode
+set_false_path -setup -to [get_pins {gen_bank*/scan_in}]
+
 # every crossing between clk and pclk is a two-flop synchroniser or a handshake whose data stays
 # stable for at least two receiving cycles, so its path is bounded by one core period instead of timed
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
