@@ -154,7 +154,8 @@ come from a second review of the revised plan. Bench runs are named by their
      - The T spacing applies to any update that removes the old copy, a clear or an
        overwrite.
      - ``model/hlu_arbitration.m`` move runs with an overwrite, T = 26.
-       ``+test=update`` (moves that remove the old copy by clear and by overwrite).
+       ``+test=update`` (moves that remove the old copy by clear and by overwrite,
+       24 cycles after the write, two cycles under the specified T).
    * - R2-3
      - Under B0's priority rule, a lane that has lost once can lose to a flagged lane
        whose win moves the pointer past it, and then to the other flagged lanes. Its
