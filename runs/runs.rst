@@ -55,3 +55,12 @@ from global routing, where it was run. DRC counts come only from detailed routin
      - not run
      - not run
      - not read
+   * - `top-p3 <top-p3.rst>`_
+     - hlu
+     - placement
+     - +22.3
+     - 0
+     - -3.1 (slow corner, ideal clock)
+     - 237 (estimate, not converged)
+     - not run
+     - 11,841

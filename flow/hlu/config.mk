@@ -37,6 +37,7 @@ export HLU_PIN_TABLE = $(HLU_FLOW)/pins/hlu_pins.csv
 export POST_FLOORPLAN_TCL = $(HLU_FLOW)/scripts/top_scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HLU_FLOW)/scripts/top_partitions.tcl
 export POST_MACRO_PLACE_TCL = $(HLU_FLOW)/scripts/top_regions.tcl
+# rows stop 6 um from a partition's sides, so the channels of under 12 um hold no cells
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(HLU_FLOW)/scripts/top_pdn.tcl

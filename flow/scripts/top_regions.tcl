@@ -1,6 +1,6 @@
-# placement regions: the lookup core at the band's centre, each lane front end under its lane's pins;
-# the placer keeps other cells out of them, repair buffers aside, and the result path settles around
-# the lookup core by its connections
+# placement regions: each pair feed in a strip over its two partitions, the lookup core at the band's
+# centre, each lane front end under its lane's pins; the placer keeps other cells out of them, repair
+# buffers aside, and the result path settles around the lookup core by its connections
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 }
 set band [expr {$core_top - $band_bottom}]
 
-# lane front ends take the north 30% of the band, the lookup core the rest
+# lane front ends take the north 30% of the band
 set lane_depth [expr {0.30 * $band}]
 
 proc hlu_members {pattern} {
@@ -54,17 +54,40 @@ proc hlu_region {name x_low y_low x_high y_high members} {
   utl::report [format "region: %s %.1f %.1f %.1f %.1f with %d cells" $name $x_low $y_low $x_high $y_high [llength $members]]
 }
 
-# the lookup core's width holds its cells at 45%: the arbitration loop spans every lane queue and bank
-# arbiter in it, so the region is kept tight, with room left for repair
-set members [hlu_members {^u_lookup_core/}]
-set area 0.0
-foreach inst $members {
-  set master [$inst getMaster]
-  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+proc hlu_area {members} {
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
 }
-set core_height [expr {$band - $lane_depth}]
-set core_width [expr {min($area / 0.45 / $core_height, 0.8 * $die_width)}]
-hlu_region lookup_core [expr {($die_width - $core_width) / 2}] $band_bottom [expr {($die_width + $core_width) / 2}] \
+
+# pair feeds at 30% in a strip along the band's south side, each over the two partitions it feeds,
+# above the rows' keep-out from the partitions
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set feed_top $band_bottom
+for {set pair 0} {2 * $pair < [llength $partitions]} {incr pair} {
+  set members [hlu_members [format {^gen_feed\\?\[%d\\?\]\.u_feed/} $pair]]
+  set x_low [ord::dbu_to_microns [[[lindex $partitions [expr {2 * $pair}]] getBBox] xMin]]
+  set x_high [ord::dbu_to_microns [[[lindex $partitions [expr {2 * $pair + 1}]] getBBox] xMax]]
+  set height [expr {$::env(MACRO_ROWS_HALO_Y) + max(2.7, [hlu_area $members] / 0.30 / ($x_high - $x_low))}]
+  hlu_region feed_$pair $x_low $band_bottom $x_high [expr {$band_bottom + $height}] $members
+  set feed_top [expr {max($feed_top, $band_bottom + $height)}]
+}
+
+# the lookup core between the feeds and the lane front ends, its cells at 45%: the arbitration loop
+# spans every lane queue and bank arbiter in it, so the region is kept tight, with room left for repair
+set members [hlu_members {^u_lookup_core/}]
+set core_height [expr {$core_top - $lane_depth - $feed_top}]
+set core_width [expr {min([hlu_area $members] / 0.45 / $core_height, 0.8 * $die_width)}]
+hlu_region lookup_core [expr {($die_width - $core_width) / 2}] $feed_top [expr {($die_width + $core_width) / 2}] \
   [expr {$core_top - $lane_depth}] $members
 
 # a lane's x range is that of its key pins

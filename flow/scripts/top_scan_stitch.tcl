@@ -1,9 +1,10 @@
-# band chains stitched by location after global placement: eight core chains side by side from west
-# to east, and one pclk chain; the partitions' chains pass through their own scan pins
+# band chains stitched by location after global placement: eight core chains in horizontal strips of
+# the band, and one pclk chain; each runs east along the lower half of its strip and back west along
+# the upper half, so that it starts and ends near its scan pins on the west edge; the partitions'
+# chains pass through their own scan pins
 # each synchroniser stays one segment, first stage then second, and never ends a chain
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 
 # clock domain of a register: follow its clock net back through buffers, inverters and gates to a port
 proc hlu_clock_port {iterm} {
@@ -85,18 +86,13 @@ foreach inst $flops {
   }
 }
 
-# columns of about 12 um, down and up in turn; a synchroniser at a chain's end swaps with its predecessor
+# out east along the lower half, back west along the upper half; a synchroniser at a chain's end
+# trades places with the last flop before it
 proc hlu_chain_order {entries} {
-  set entries [lsort -integer -index 0 $entries]
-  set low [lindex $entries 0 0]
-  set column_width [ord::microns_to_dbu 12.0]
-  set keyed {}
-  foreach entry $entries {
-    set column [expr {([lindex $entry 0] - $low) / $column_width}]
-    set height [expr {$column % 2 ? [lindex $entry 1] : -[lindex $entry 1]}]
-    lappend keyed [list $column $height $entry]
-  }
-  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set entries [lsort -integer -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set order [concat [lsort -integer -index 0 [lrange $entries 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 0 [lrange $entries $half end]]]
   set index [expr {[llength $order] - 1}]
   while {$index > 0 && [lindex $order $index 2]} {
     incr index -1
@@ -148,9 +144,9 @@ proc hlu_stitch {chain flops} {
   }
 }
 
-# core chains: equal shares of the clk domain, west to east
+# core chains: equal shares of the clk domain, south to north
 set core_chains 8
-set entries [lsort -integer -index 0 [dict get $segments clk]]
+set entries [lsort -integer -index 1 [dict get $segments clk]]
 set share [expr {int(ceil(double([llength $entries]) / $core_chains))}]
 set longest 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {

@@ -14,20 +14,19 @@ facing the compare column, the value macro upright at the south end, and the pin
 
 ## Status
 
-This is the trial netlist: full-size RTL and testbench, the partition placed at 1.0 GHz with
-setup met, and the top synthesized and floorplanned but not yet placed with timing near the
-period. Nothing is routed and nothing is signed off. Figures come from the runs named beside them
+This is the trial netlist: full-size RTL and testbench, both levels placed at 1.0 GHz with
+setup met on placement parasitics; the top's global-route estimate still misses. Nothing is routed and nothing is signed off. Figures come from the runs named beside them
 (records in `runs/`), made on the RTL of the commit that adds this table; the bench figures are from `signoff run signoff/hlu.toml --only
 lock,design,bench` on that RTL.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank placed: WNS +2.8 ps, TNS 0 | bank-p2 |
-| same, top level | first placement WNS -2,082 ps (write bus across the die); rerun with the pair feed stage: placement did not converge, WNS -7,763 ps after repair | top-p1, top-p2 |
+| same, top level | first placement WNS -2,082 ps (write bus across the die); with the pair feed stage and placement regions: placed WNS +22.3 ps, TNS 0 (placement parasitics); a global-route estimate reads -703 ps | top-p1, top-p3 |
 | hold at FF, uncertainty 8 ps | not measured after a clock tree | none |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.306 cycles (`FIGURE batch_cycles`) | bench, workload run |
-| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 29.2% of the top's own 63,897 synthesized cells, about 9% of all cells | bank-p2, top-p2 synthesis |
+| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 29.2% of the top's own cells at synthesis, 19.4% placed | bank-p2, top-p3 |
 | partitions start at 46% utilization | 46.0% at floorplan, 47.6% placed | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p2 floorplan |
 | partitions M1 to M6, top to M7, M8 and M9 power | set in the flow configurations | none routed |
@@ -38,17 +37,18 @@ lock,design,bench` on that RTL.
 
 - RTL of every unit at full size, with the bank count fixed at 8 (40 SRAM macros).
 - The message model of the ports and crossings (`model/hlu_ports.m`) and the coalescer models.
-- hlu_bank placed on its designed floorplan with setup met at SS.
+- hlu_bank placed on its designed floorplan with setup met at SS; the top placed with setup met
+  on placement parasitics (top-p3).
 
 ### Open
 
-- The top is not placed on the current RTL: top-p2's global placement did not converge
-  (overflow stuck near 0.40) and repair left WNS at -7,763 ps. top-p1, on the RTL before the
-  pair feed stage, reached -2,082 ps, which the feed stage addresses.
+- The top's placement (top-p3) meets setup only on placement parasitics: global routing on it
+  did not converge (237 overflows at the band's bottom edge) and reads -703 ps. The scan chains
+  at the top run to 2,087 flops, over the plan's 1,300, so the chain count must grow.
 - The bench run `test=registers` fails: it still expects the former seed rule. It stays in the
   bench and is listed in `signoff/pending`. The other 11 runs pass.
-- The SLVT share of the top's own cells (29.2% at synthesis) is over 25% at that level; the design
-  as a whole is about 9%, since the partitions are LVT only.
+- The top's synthesized netlist has 63,897 cells against the limits file's 40,000, and 29.2% of
+  them are SLVT (19.4% once placed).
 - Not run yet: coverage, mutants, gate-level simulation, the four-state Icarus run (Icarus 13
   does not read the hash package's array constants), scan stitching at the top, clock trees,
   routing, the full sign-off of either level, the ECO trials (DR-10 and the ECO 1 reserve on a
