@@ -67,9 +67,12 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/hlu_ref_model.sv",
+      "tb/hlu_tb_keys.sv",
       "tb/hlu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=lookup",

@@ -55,9 +55,12 @@
       "rtl/hlu.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/hlu_ref_model.sv",
+      "tb/hlu_tb_keys.sv",
       "tb/hlu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.gen_bank[0].u_bank",
     "seconds": 40,
     "plusargs": [

@@ -1004,7 +1004,7 @@ Verification
 
 An untimed SystemVerilog reference model (``tb/hlu_ref_model.sv``) is written from this
 specification and serves as the testbench's scoreboard. The self-checking testbench is
-also written from the specification, in twelve runs. On the RTL, 11 of the 12 runs
+also written from the specification, in twelve runs. On the RTL, all 12 runs
 pass. The run ``+test=registers`` fails because it still expects the earlier seed rule
 of `Registers and clock crossings`_, under which seeds moved only while the copied
 LOOKUP_EN was 0. It stands as an open miss until the run is brought up to the current

@@ -2,6 +2,7 @@ module hlu_tb;
 
   import hlu_pkg::*;
   import hlu_ref_model::*;
+  import hlu_tb_keys::*;
 
   localparam int LANES = NUM_LANES;
   localparam int ROWS = 1 << ROW_W;
@@ -11,18 +12,19 @@ module hlu_tb;
   localparam int APB_TIMEOUT = 300;
   localparam int MAX_ERRORS = 20;
 
-  // The synchronised resets act within this many cycles of the reset input falling
-  // (two synchroniser stages, two tree stages and the output register, with margin).
-  localparam int RESET_ACT_CYCLES = 8;
+  // The internal resets act within 5 clk or 3 pclk edges of the reset input falling, and the ports are judged from
+  // the next sample.
+  localparam int RESET_ACT_CYCLES = 6;
   localparam int RESET_ACT_PCLK = 4;
 
-  // A configuration write has reached the core after this many pclk cycles. The copy is a four-phase
-  // handshake of about two pclk and three core cycles, so the wait has ample margin.
-  localparam int SETTLE_PCLK = 10;
+  // the core acts on a configuration write within 8 pclk periods after its end, and STATUS follows the core
+  // within 3
+  localparam int SETTLE_PCLK = 8;
+  localparam int STATUS_LAG_PCLK = 4;
 
-  // Longest gap between the two bucket reads of one lookup, and so the shortest spacing between the write of a
-  // moved entry and the removal of its old copy.
-  localparam int MOVE_GAP = 24;
+  // T, the longest gap between the two bucket reads of one lookup, and so the shortest spacing between the write of
+  // a moved entry and the removal of its old copy
+  localparam int MOVE_GAP = 26;
 
   // registers
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -132,29 +134,22 @@ module hlu_tb;
   int move_gap = MOVE_GAP;
   int errors = 0;
   longint cycle = 0;
-  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+  key_source keys = new();
 
   function automatic logic [31:0] random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[63:32] ^ random_state[31:0];
+    return keys.next32();
   endfunction
 
   function automatic int below(int limit);
-    return (limit <= 1) ? 0 : int'(random32() % limit);
+    return keys.below(limit);
   endfunction
 
   function automatic bit chance(int percent);
-    return below(100) < percent;
+    return keys.below(100) < percent;
   endfunction
 
   function automatic key_t random_key();
-    key_t key;
-    for (int i = 0; i < 4; i++) begin
-      key[32*i +: 32] = random32();
-    end
-    return key;
+    return keys.key();
   endfunction
 
   function automatic void fail(string text);
@@ -168,113 +163,34 @@ module hlu_tb;
     end
   endfunction
 
-  // keys with chosen buckets
-  // Both matrices are brought to reduced row echelon form once, so a tuple with any pair of raw hashes is the sum
-  // of the pivot columns selected by the row combinations.
-  tuple_t solve_unit [2*HASH_W];
-  logic [2*HASH_W-1:0] solve_combination [2*HASH_W];
-
-  function automatic void prepare_solver();
-    tuple_t rows [2*HASH_W];
-    tuple_t swap_row;
-    logic [2*HASH_W-1:0] swap_combination;
-    int rank;
-    int pivot;
-    for (int i = 0; i < 2 * HASH_W; i++) begin
-      rows[i] = (i < HASH_W) ? hlu_hash_pkg::HASH_MA[i] : hlu_hash_pkg::HASH_MB[i - HASH_W];
-      solve_combination[i] = '0;
-      solve_combination[i][i] = 1'b1;
-      solve_unit[i] = '0;
-    end
-    rank = 0;
-    for (int column = 0; column < TUPLE_W && rank < 2 * HASH_W; column++) begin
-      pivot = -1;
-      for (int i = rank; i < 2 * HASH_W; i++) begin
-        if (pivot < 0 && rows[i][column]) begin
-          pivot = i;
-        end
-      end
-      if (pivot < 0) begin
-        continue;
-      end
-      swap_row = rows[pivot];
-      rows[pivot] = rows[rank];
-      rows[rank] = swap_row;
-      swap_combination = solve_combination[pivot];
-      solve_combination[pivot] = solve_combination[rank];
-      solve_combination[rank] = swap_combination;
-      for (int i = 0; i < 2 * HASH_W; i++) begin
-        if (i != rank && rows[i][column]) begin
-          rows[i] ^= rows[rank];
-          solve_combination[i] ^= solve_combination[rank];
-        end
-      end
-      solve_unit[rank][column] = 1'b1;
-      rank++;
-    end
-    if (rank != 2 * HASH_W) begin
-      fail($sformatf("hash matrices have rank %0d, keys with chosen buckets cannot be built", rank));
-    end
-  endfunction
-
-  function automatic logic [2*HASH_W-1:0] raw_hashes(tuple_t tuple);
-    return {hash_b(tuple, '0), hash_a(tuple, '0)};
-  endfunction
-
-  function automatic tuple_t solve_tuple(logic [2*HASH_W-1:0] target);
-    tuple_t tuple;
-    tuple = '0;
-    for (int i = 0; i < 2 * HASH_W; i++) begin
-      if (^(solve_combination[i] & target)) begin
-        tuple ^= solve_unit[i];
-      end
-    end
-    return tuple;
-  endfunction
-
-  function automatic logic [HASH_W-1:0] hash_for(int bank_in_half, int row);
-    logic [HASH_W-1:0] hash;
-    do begin
-      hash = HASH_W'(random32());
-      hash[ROW_W-1:0] = ROW_W'(row);
-    end while (int'(half_bank(hash)) != bank_in_half);
-    return hash;
-  endfunction
-
   // current hash seeds of the lookups, as the bench has programmed them
   logic [HASH_W-1:0] use_seed_a = '0;
   logic [HASH_W-1:0] use_seed_b = '0;
   bit use_parity = 1'b0;
 
+  // A seed written in traffic is put in use at a cycle that the bench cannot see. Until the run closes the change,
+  // each batch is checked against both pairs of seeds, and the pair it used is found from its results.
+  bit seed_change = 0;
+  logic [HASH_W-1:0] next_seed_a = '0;
+  logic [HASH_W-1:0] next_seed_b = '0;
+  int old_seed_batches = 0;
+  int new_seed_batches = 0;
+  longint last_old_seed_done = -1;
+  longint first_new_seed_accept = -1;
+
   // a key whose bucket A is (bank_a, row_a) and bucket B is (HALF_BANKS + bank_b, row_b) under the current seeds
   function automatic key_t make_key(int bank_a, int row_a, int bank_b, int row_b);
-    logic [2*HASH_W-1:0] target;
-    tuple_t tuple;
-    tuple_t noise;
     key_t key;
-    place_t place;
-    target = {hash_for(bank_b, row_b) ^ use_seed_b, hash_for(bank_a, row_a) ^ use_seed_a};
-    noise = random_key();
-    noise ^= solve_tuple(raw_hashes(noise));
-    tuple = solve_tuple(target) ^ noise;
-    key = {TID_W'(random32()), tuple};
-    place = bucket_of(key, 1'b0, use_seed_a, use_seed_b);
-    if (place.bank != bank_a || place.row != row_a) begin
-      fail("key construction missed bucket A");
-    end
-    place = bucket_of(key, 1'b1, use_seed_a, use_seed_b);
-    if (place.bank != HALF_BANKS + bank_b || place.row != row_b) begin
-      fail("key construction missed bucket B");
+    bit ok;
+    key = keys.make(bank_a, row_a, bank_b, row_b, use_seed_a, use_seed_b, ok);
+    if (!ok) begin
+      fail("key construction missed its buckets");
     end
     return key;
   endfunction
 
-  // another key with the same buckets
   function automatic key_t twin_key(key_t key);
-    tuple_t noise;
-    noise = random_key();
-    noise ^= solve_tuple(raw_hashes(noise));
-    return {TID_W'(random32()), key[TUPLE_W-1:0] ^ noise};
+    return keys.twin(key);
   endfunction
 
   function automatic place_t place_of(key_t key, bit half);
@@ -307,6 +223,9 @@ module hlu_tb;
     longint present;
     logic [HASH_W-1:0] seed_a;
     logic [HASH_W-1:0] seed_b;
+    bit seed_change;
+    logic [HASH_W-1:0] next_seed_a;
+    logic [HASH_W-1:0] next_seed_b;
     bit parity_en;
     bit conflict_free;
     int id;
@@ -337,6 +256,7 @@ module hlu_tb;
   int batches_done = 0;
   int updates_accepted = 0;
   longint last_update = -1000;
+  bit last_update_clear = 0;
   longint last_accept = -1000;
   longint done_cycles [$];
   bit record_done = 0;
@@ -347,6 +267,10 @@ module hlu_tb;
   int injected_writes = 0;
   int gap_one_batches = 0;
   longint quiet_cycles = 0;
+  int ready_low_run = 0;
+  int burst_left = 0;
+  int full_bursts = 0;
+  int held_total = 0;
 
   // result statistics since the last core reset
   longint total_hits = 0;
@@ -419,11 +343,18 @@ module hlu_tb;
     record.present = -1;
     record.seed_a = use_seed_a;
     record.seed_b = use_seed_b;
+    record.seed_change = seed_change;
+    record.next_seed_a = next_seed_a;
+    record.next_seed_b = next_seed_b;
     record.parity_en = use_parity;
     record.id = batches_accepted;
+    // The ports cannot show arbitration, so a batch counts as free of bank conflicts by construction: accepted with
+    // no batch in flight (slots free, result port free) and no update in the 4 cycles before, each bank asked for at
+    // one row only (every half wins or merges at its first request), and no update accepted until its result is
+    // presented (checked on completion).
     record.conflict_free = outstanding.size() == 0 && cycle - last_update >= 4 &&
                            single_row_per_bank(req_key, req_lane_valid, use_seed_a, use_seed_b);
-    if (core_acted || cycle < core_release + SWEEP_CYCLES) begin
+    if (core_acted || cycle <= core_release + SWEEP_CYCLES) begin
       fail($sformatf("batch accepted %0d cycles after the core reset was released, during reset or sweep",
                      cycle - core_release));
     end
@@ -440,10 +371,14 @@ module hlu_tb;
 
   function automatic void accept_update();
     bit inject;
-    if (core_acted || cycle < core_release + SWEEP_CYCLES) begin
+    if (core_acted || cycle <= core_release + SWEEP_CYCLES) begin
       fail($sformatf("update accepted %0d cycles after the core reset was released, during reset or sweep",
                      cycle - core_release));
     end
+    if (cycle - last_update < (last_update_clear ? 2 : 3) && last_update > core_release) begin
+      fail($sformatf("update accepted %0d cycles after a %s", cycle - last_update, last_update_clear ? "clear" : "write"));
+    end
+    last_update_clear = upd_clear;
     inject = !upd_clear && inject_armed;
     if (inject) begin
       inject_armed = 0;
@@ -458,32 +393,91 @@ module hlu_tb;
     last_update = cycle;
   endfunction
 
-  function automatic void complete_batch();
-    batch_record_t record;
+  function automatic lane_result_t seen_result(int lane);
+    lane_result_t seen;
+    seen.lane_valid = res_lane_valid[lane];
+    seen.hit = res_hit[lane];
+    seen.bucket = res_bucket[lane];
+    seen.way = res_way[WAY_W*lane +: WAY_W];
+    seen.action = res_action[ACTION_W*lane +: ACTION_W];
+    return seen;
+  endfunction
+
+  // lanes whose result is not among the allowed ones under a pair of seeds; the first is described in text
+  function automatic int lanes_wrong(batch_record_t record, logic [HASH_W-1:0] seed_a, logic [HASH_W-1:0] seed_b,
+                                     output string text);
     lane_result_t allowed [$];
     lane_result_t seen;
     key_t key;
     bit found;
-    int latency;
-    record = outstanding.pop_front();
+    int wrong;
+    wrong = 0;
+    text = "";
     for (int lane = 0; lane < LANES; lane++) begin
       key = record.keys[KEY_W*lane +: KEY_W];
-      model.allowed(key, record.lane_valid[lane], record.seed_a, record.seed_b, record.parity_en, record.accept,
-                    record.present, move_gap, allowed);
-      seen.lane_valid = res_lane_valid[lane];
-      seen.hit = res_hit[lane];
-      seen.bucket = res_bucket[lane];
-      seen.way = res_way[WAY_W*lane +: WAY_W];
-      seen.action = res_action[ACTION_W*lane +: ACTION_W];
+      model.allowed(key, record.lane_valid[lane], seed_a, seed_b, record.parity_en, record.accept, record.present,
+                    move_gap, allowed);
+      seen = seen_result(lane);
       found = 0;
       foreach (allowed[i]) begin
         found |= allowed[i] == seen;
       end
       if (!found) begin
-        fail($sformatf("batch %0d (accepted at cycle %0d) lane %0d key %028x: expected %s%s, seen %s",
-                       record.id, record.accept, lane, key, show(allowed[0]),
-                       allowed.size() > 1 ? $sformatf(" or %0d others", allowed.size() - 1) : "", show(seen)));
+        if (wrong == 0) begin
+          text = $sformatf("lane %0d key %028x: expected %s%s, seen %s", lane, key, show(allowed[0]),
+                           allowed.size() > 1 ? $sformatf(" or %0d others", allowed.size() - 1) : "", show(seen));
+        end
+        wrong++;
       end
+    end
+    return wrong;
+  endfunction
+
+  function automatic void complete_batch();
+    batch_record_t record;
+    lane_result_t seen;
+    key_t key;
+    string text;
+    string text_new;
+    int wrong_old;
+    int wrong_new;
+    int latency;
+    record = outstanding.pop_front();
+
+    // scoreboard
+    wrong_old = lanes_wrong(record, record.seed_a, record.seed_b, text);
+    if (!record.seed_change) begin
+      if (wrong_old != 0) begin
+        fail($sformatf("batch %0d (accepted at cycle %0d), %0d lanes wrong, %s", record.id, record.accept, wrong_old,
+                       text));
+      end
+    end else begin
+      wrong_new = lanes_wrong(record, record.next_seed_a, record.next_seed_b, text_new);
+      if (wrong_old != 0 && wrong_new != 0) begin
+        fail($sformatf("batch %0d (accepted at cycle %0d) matches neither seed pair: old seeds %s; new seeds %s",
+                       record.id, record.accept, text, text_new));
+      end else if (wrong_old == 0 && wrong_new != 0) begin
+        old_seed_batches++;
+        last_old_seed_done = cycle;
+        if (first_new_seed_accept >= 0) begin
+          fail($sformatf("batch %0d used the old seeds after a batch with the new seeds", record.id));
+        end
+      end else if (wrong_new == 0 && wrong_old != 0) begin
+        new_seed_batches++;
+        if (first_new_seed_accept < 0) begin
+          first_new_seed_accept = record.accept;
+          if (record.accept <= last_old_seed_done) begin
+            fail($sformatf("seeds changed with a batch in flight: batch %0d with new seeds accepted at cycle %0d, a batch with old seeds returned at %0d",
+                           record.id, record.accept, last_old_seed_done));
+          end
+        end
+      end
+    end
+
+    // statistics
+    for (int lane = 0; lane < LANES; lane++) begin
+      key = record.keys[KEY_W*lane +: KEY_W];
+      seen = seen_result(lane);
       if (record.lane_valid[lane]) begin
         if (seen.hit) begin
           total_hits++;
@@ -550,7 +544,7 @@ module hlu_tb;
       if (core_acted && (req_ready || upd_ready || res_valid)) begin
         fail("req_ready, upd_ready or res_valid high while the core is in reset");
       end
-      if (rst_n && cycle < core_release + SWEEP_CYCLES && (req_ready || upd_ready)) begin
+      if (rst_n && cycle <= core_release + SWEEP_CYCLES && (req_ready || upd_ready)) begin
         fail($sformatf("request or update port ready %0d cycles after the core reset, before the sweep",
                        cycle - core_release));
       end
@@ -577,6 +571,24 @@ module hlu_tb;
           fail("result changed while res_valid was high and res_ready low");
         end
       end
+      // a full unit held off for 250 cycles or more returns its batches one a cycle
+      if (res_ready && rst_n && ready_low_run >= 250 && outstanding.size() == RESULT_DEPTH) begin
+        burst_left = RESULT_DEPTH;
+      end
+      if (burst_left > 0) begin
+        if (!res_ready || !rst_n) begin
+          burst_left = 0;
+        end else begin
+          if (!res_valid) begin
+            fail($sformatf("result port idle %0d cycles into the return of a full unit", RESULT_DEPTH - burst_left));
+          end
+          burst_left--;
+          full_bursts += (burst_left == 0) ? 1 : 0;
+        end
+      end
+      ready_low_run = res_ready ? 0 : ready_low_run + 1;
+      held_total += (res_valid && !res_ready) ? 1 : 0;
+
       if (res_valid && res_ready && outstanding.size() > 0) begin
         complete_batch();
         quiet_cycles = 0;
@@ -639,6 +651,9 @@ module hlu_tb;
       if (presetn && pcycle == apb_release && pready) begin
         fail("pready high in the first cycle after the APB reset");
       end
+      if (presetn && pready && !(psel && penable)) begin
+        fail($sformatf("pready high outside the access phase of a transfer (psel %0d penable %0d presetn %0d, %0d pclk since its fall)", psel, penable, presetn, apb_low));
+      end
       if (!pready && (prdata != '0 || pslverr)) begin
         fail($sformatf("prdata %08x pslverr %0d while pready is low", prdata, pslverr));
       end
@@ -680,6 +695,7 @@ module hlu_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_HOLD = 3;
 
   function automatic bit unit_idle();
     return outstanding.size() == 0 && cycle - last_update >= 4 && !upd_offering && update_queue.size() == 0;
@@ -746,10 +762,12 @@ module hlu_tb;
       res_ready = 1'b1;
     end else if (ready_mode == READY_RANDOM) begin
       res_ready = chance(ready_percent);
+    end else if (ready_mode == READY_HOLD) begin
+      res_ready = 1'b0;
     end else begin
       if (stretch_left == 0) begin
         res_ready = ~res_ready;
-        stretch_left = res_ready ? 10 + below(150) : 100 + below(300);
+        stretch_left = res_ready ? 10 + below(150) : 150 + below(400);
       end
       stretch_left--;
     end
@@ -764,51 +782,86 @@ module hlu_tb;
     pwdata = random32();
   endtask
 
-  // one transfer; aborted when the APB reset cuts it
+  // The transfers run in one process, which the tasks below hand their accesses to. This keeps the transfer code
+  // in one place rather than copied into every caller.
+  bit apb_busy = 0;
+  bit apb_go = 0;
+  bit apb_done = 0;
+  bit apb_command_write = 0;
+  logic [7:0] apb_command_addr = '0;
+  logic [31:0] apb_command_data = '0;
+  bit apb_command_through = 0;
+  logic [31:0] apb_response_data = '0;
+  bit apb_response_error = 0;
+  bit apb_response_aborted = 0;
+
+  // one transfer; aborted when the APB reset cuts it, unless it is held through the reset
   task automatic apb_transfer(input bit write, input logic [7:0] addr, input logic [31:0] data,
-                              output logic [31:0] read_data, output bit error, output bit aborted);
+                              output logic [31:0] read_data, output bit error, output bit aborted,
+                              input bit through_reset = 0);
+    wait (!apb_busy);
+    apb_busy = 1;
+    apb_command_write = write;
+    apb_command_addr = addr;
+    apb_command_data = data;
+    apb_command_through = through_reset;
+    apb_go = 1;
+    wait (apb_done);
+    read_data = apb_response_data;
+    error = apb_response_error;
+    aborted = apb_response_aborted;
+    apb_go = 0;
+    wait (!apb_done);
+    apb_busy = 0;
+  endtask
+
+  always begin : apb_master
     int waited;
-    read_data = '0;
-    error = 0;
-    aborted = 0;
+    wait (apb_go && !apb_done);
+    apb_response_data = '0;
+    apb_response_error = 0;
+    apb_response_aborted = 0;
     @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = data;
+    pwrite = apb_command_write;
+    paddr = apb_command_addr;
+    pwdata = apb_command_data;
     @(negedge pclk);
     penable = 1'b1;
     waited = 0;
     forever begin
       @(posedge pclk);
-      if (!presetn) begin
-        aborted = 1;
+      if (!presetn && !apb_command_through) begin
+        apb_response_aborted = 1;
         break;
       end
       if (pready) begin
-        read_data = prdata;
-        error = pslverr;
+        apb_response_data = prdata;
+        apb_response_error = pslverr;
         break;
       end
       waited++;
       if (waited == APB_TIMEOUT) begin
-        fail($sformatf("APB access to %02x had no pready in %0d cycles", addr, APB_TIMEOUT));
-        aborted = 1;
+        fail($sformatf("APB access to %02x had no pready in %0d cycles", apb_command_addr, APB_TIMEOUT));
+        apb_response_aborted = 1;
         break;
       end
     end
     @(negedge pclk);
     apb_idle_values();
-    if (write && !error && !aborted) begin
-      case (addr & 8'hFC)
-        ADDR_CTRL: reg_ctrl = data & 32'hF;
-        ADDR_SEED_A: reg_seed_a = data & 32'hFFFF;
-        ADDR_SEED_B: reg_seed_b = data & 32'hFFFF;
+    if (apb_command_write && !apb_response_error && !apb_response_aborted) begin
+      case (apb_command_addr & 8'hFC)
+        ADDR_CTRL: reg_ctrl = apb_command_data & 32'hF;
+        ADDR_SEED_A: reg_seed_a = apb_command_data & 32'hFFFF;
+        ADDR_SEED_B: reg_seed_b = apb_command_data & 32'hFFFF;
         default: ;
       endcase
     end
-  endtask
+    apb_done = 1;
+    wait (!apb_go);
+    apb_done = 0;
+  end
 
   task automatic apb_write(input logic [7:0] addr, input logic [31:0] data, input bit expect_error = 0);
     logic [31:0] unused;
@@ -826,6 +879,9 @@ module hlu_tb;
     apb_transfer(1'b0, addr, 32'h0, data, error, aborted);
     if (!aborted && error != expect_error) begin
       fail($sformatf("APB read of %02x: pslverr %0d, expected %0d", addr, error, expect_error));
+    end
+    if (!aborted && error && data != 0) begin
+      fail($sformatf("APB read of %02x failed with prdata %08x, not 0", addr, data));
     end
   endtask
 
@@ -995,8 +1051,8 @@ module hlu_tb;
     return batch;
   endfunction
 
-  // Software waits for the seeds to be taken before it enables lookups. A copy that brought new seeds together
-  // with LOOKUP_EN would leave the seed change pending until lookups are disabled again.
+  // Software waits for the seeds to be taken before it enables lookups, so that no batch is offered while the
+  // change is pending and the bench always knows the seeds in use.
   task automatic wait_seeds_taken();
     logic [31:0] status;
     pclk_cycles(SETTLE_PCLK);
@@ -1092,10 +1148,7 @@ module hlu_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = {$urandom, $urandom};
     end
-    random_state = seed ^ 64'h9E3779B97F4A7C15;
-    if (random_state == 0) begin
-      random_state = 1;
-    end
+    keys.reseed(seed);
     $timeformat(-9, 1, " ns", 0);
     $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns move gap %0d", test_name, seed, clk_period, pclk_period,
              move_gap);
@@ -1107,7 +1160,6 @@ module hlu_tb;
     end
     seen_hit[0] = '0;
     seen_hit[1] = '0;
-    prepare_solver();
     apb_idle_values();
 
     case (test_name)

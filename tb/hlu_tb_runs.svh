@@ -75,10 +75,6 @@
     random_updates(updates);
   endtask
 
-  task automatic read_counter(logic [7:0] addr, output logic [31:0] value);
-    apb_read(addr, value);
-  endtask
-
   task automatic clear_counters();
     logic [31:0] value;
     wait_drained();
@@ -179,7 +175,7 @@
     install_random(48);
     clear_counters();
 
-    for (int i = 0; i < 160; i++) begin
+    for (int i = 0; i < 600; i++) begin
       batch = mixed_batch((i % 10 == 0) ? 50 : 90);
       if (i % 37 == 5) begin
         batch.lane_valid = '0;
@@ -224,7 +220,7 @@
     wait_updates();
     clear_counters();
 
-    count = 1200;
+    count = 2000;
     void'($value$plusargs("batches=%d", count));
     done_cycles.delete();
     record_done = 1;
@@ -295,8 +291,8 @@
       previous_rows[lane] = below(ROWS);
     end
 
-    for (int n = 0; n < 48; n++) begin
-      bank = (n < 24) ? 0 : below(HALF_BANKS);
+    for (int n = 0; n < 150; n++) begin
+      bank = (n < 50) ? 0 : below(HALF_BANKS);
       for (int lane = 0; lane < LANES; lane++) begin
         do begin
           rows[lane] = below(ROWS);
@@ -427,7 +423,7 @@
 
     // visibility: batches accepted from two cycles before to three cycles after an update's handshake
     gap_one_before = gap_one_batches;
-    for (int i = 0; i < 36; i++) begin
+    for (int i = 0; i < 72; i++) begin
       key = random_key();
       if (i % 3 != 0) begin
         void'(install(key, below(2)));
@@ -458,7 +454,7 @@
 
     // moves between the buckets under heavy conflicts, removing the old copy exactly the move gap after the write
     exact_moves = 0;
-    for (int m = 0; m < 8; m++) begin
+    for (int m = 0; m < 16; m++) begin
       int old_half;
       int old_bank;
       int bank_a;
@@ -520,8 +516,8 @@
       queue_update(1'b1, new_copy.bank, new_copy.row, new_copy.way, '0, '0);
       wait_updates();
     end
-    if (exact_moves < 4) begin
-      fail($sformatf("only %0d of 8 moves removed the old copy exactly %0d cycles after the write", exact_moves,
+    if (exact_moves < 8) begin
+      fail($sformatf("only %0d of 16 moves removed the old copy exactly %0d cycles after the write", exact_moves,
                      move_gap));
     end
     if (must_hit_checked == 0) begin
@@ -566,26 +562,32 @@
   task automatic run_backpressure();
     int most_in_flight;
     int held_cycles;
+    int bursts;
+    int bursts_before;
+    int held_before;
     start_up(LOOKUP_EN | UPDATE_EN | PARITY_EN);
     install_random(64);
     clear_counters();
     ready_mode = READY_STRETCH;
     most_in_flight = 0;
-    held_cycles = 0;
-    for (int n = 0; n < 30; n++) begin
+    for (int n = 0; n < 60; n++) begin
       traffic(10, 90, 2);
     end
+    bursts_before = full_bursts;
+    held_before = held_total;
     while (request_queue.size() > 0 || outstanding.size() > 0) begin
       @(negedge clk);
       if (outstanding.size() > most_in_flight) begin
         most_in_flight = outstanding.size();
       end
-      held_cycles += (res_valid && !res_ready) ? 1 : 0;
     end
+    held_cycles = held_total - held_before;
+    bursts = full_bursts - bursts_before;
     ready_mode = READY_ALWAYS;
     wait_drained();
-    $display("back-pressure: %0d cycles held, at most %0d batches in flight", held_cycles, most_in_flight);
-    if (most_in_flight < RESULT_DEPTH - 1 || held_cycles < 1000) begin
+    $display("back-pressure: %0d cycles held, at most %0d batches in flight, %0d full bursts", held_cycles,
+             most_in_flight, bursts);
+    if (most_in_flight != RESULT_DEPTH || held_cycles < 1000 || bursts == 0) begin
       fail("back-pressure did not fill the unit");
     end
     check_counters("backpressure");
@@ -600,7 +602,7 @@
     ready_percent = 70;
     install_random(48);
     clear_counters();
-    for (int n = 0; n < 240; n++) begin
+    for (int n = 0; n < 480; n++) begin
       mode = below(6);
       batch = mixed_batch(mode * 20);
       if (n % 40 < 4) begin
@@ -747,14 +749,41 @@
       keys[lane] = (lane < 4) ? bad_only : flows[lane].key;
     end
     parity_lookup(keys, "rearmed after core reset");
+
+    // two arming writes in quick succession arm one injection
+    apb_write(ADDR_CTRL, reg_ctrl & ~PARITY_INJECT);
+    apb_write(ADDR_CTRL, reg_ctrl | PARITY_INJECT);
+    apb_write(ADDR_CTRL, reg_ctrl & ~PARITY_INJECT);
+    apb_write(ADDR_CTRL, reg_ctrl | PARITY_INJECT);
+    pclk_cycles(SETTLE_PCLK);
+    inject_armed = 1;
+    void'(install(random_key()));
+    void'(install(random_key()));
+    wait_updates();
+    expect_injected(6, "two arming writes");
+
+    // an APB reset keeps an injection that the core already holds
+    arm_injection();
+    random_phase();
+    apb_reset_pulse(RESET_NS);
+    pclk_cycles(2);
+    configure(LOOKUP_EN | UPDATE_EN | PARITY_EN, use_seed_a, use_seed_b);
+    wait_until_ready();
+    bad_only = random_key();
+    void'(install(bad_only));
+    void'(install(random_key()));
+    wait_updates();
+    expect_injected(7, "injection held through an APB reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = flows[flows.size() - 1 - lane % 4].key;
+    end
+    parity_lookup(keys, "after two arming writes and an APB reset");
     check_counters("parity");
   endtask
 
   // registers, counters and configuration changes in traffic
   task automatic run_registers();
     logic [31:0] value;
-    logic [31:0] old_seed_a;
-    logic [31:0] new_seed_a;
     longint reads_hits;
     longint reads_misses;
     bit traffic_done;
@@ -874,59 +903,15 @@
     set_ctrl(LOOKUP_EN | UPDATE_EN | PARITY_EN);
     wait_drained();
 
-    // a seed written in traffic waits for a disable and a drain, and every batch uses one seed
-    accepted_before = batches_accepted;
-    traffic(60, 100, 0);
-    while (batches_accepted < accepted_before + 20) begin
-      @(negedge clk);
-    end
-    old_seed_a = reg_seed_a;
-    new_seed_a = {16'h0, reg_seed_a[15:0] ^ 16'h5A5A};
-    apb_write(ADDR_SEED_A, new_seed_a);
-    pclk_cycles(SETTLE_PCLK);
-    apb_read(ADDR_STATUS, value);
-    if (!(value & STATUS_SEED_PENDING)) begin
-      fail($sformatf("STATUS %02x shows no seed change pending after a seed write in traffic", value));
-    end
-    apb_expect(ADDR_SEED_A, new_seed_a, "SEED_A while its change is pending");
-    accepted_before = batches_accepted;
-    clk_cycles(200);
-    if (batches_accepted != accepted_before || req_ready) begin
-      fail("request port accepted while a seed change was pending");
-    end
-    apb_write(ADDR_CTRL, UPDATE_EN | PARITY_EN);
-    while (outstanding.size() > 0) begin
-      @(negedge clk);
-    end
-    pclk_cycles(SETTLE_PCLK);
-    apb_read(ADDR_STATUS, value);
-    if (value & STATUS_SEED_PENDING) begin
-      fail($sformatf("STATUS %02x still shows the seed change pending when disabled and drained", value));
-    end
-    if (!(value & STATUS_IDLE)) begin
-      fail($sformatf("STATUS %02x not idle when drained", value));
-    end
+    // seeds written in traffic: the port closes by itself, and every batch uses one pair of seeds
+    seed_change_in_traffic(0);
+    seed_change_in_traffic(1);
+    seed_change_in_traffic(2);
 
-    // entries at their buckets under the new seed, then the queued batches resume with it
-    use_seed_a = new_seed_a[15:0];
-    for (int i = 0; i < 24; i++) begin
-      void'(install(random_key()));
-    end
-    wait_updates();
-    for (int n = 0; n < 30; n++) begin
-      send(mixed_batch(100));
-    end
-    apb_write(ADDR_CTRL, LOOKUP_EN | UPDATE_EN | PARITY_EN);
-    wait_drained();
-    apb_read(ADDR_STATUS, value);
-    if (value != (STATUS_OUT_OF_RESET | STATUS_SWEEP_DONE | STATUS_COPIED | STATUS_IDLE)) begin
-      fail($sformatf("STATUS %02x after the seed change", value));
-    end
-
-    // a seed written while disabled and idle takes effect without a pending state
-    apb_write(ADDR_CTRL, UPDATE_EN | PARITY_EN);
+    // a seed written while disabled and idle is put in use without a pending state
+    set_ctrl(UPDATE_EN | PARITY_EN);
     apb_write(ADDR_SEED_B, reg_seed_b ^ 32'h0000_0F0F);
-    pclk_cycles(SETTLE_PCLK);
+    pclk_cycles(SETTLE_PCLK + STATUS_LAG_PCLK);
     apb_read(ADDR_STATUS, value);
     if (value & STATUS_SEED_PENDING) begin
       fail("seed change pending while disabled and idle");
@@ -935,7 +920,113 @@
     set_ctrl(LOOKUP_EN | UPDATE_EN | PARITY_EN);
     traffic(20, 90, 0);
     wait_drained();
+
+    // a batch's events are counted before its result is presented
+    for (int i = 0; i < 5; i++) begin
+      void'(install(random_key()));
+    end
+    clear_counters();
+    ready_mode = READY_HOLD;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = (lane < 5) ? flows[flows.size() - 5 + lane].key : random_key();
+    end
+    send(batch_of(keys));
+    while (!res_valid) begin
+      @(negedge clk);
+    end
+    expect_counter(ADDR_HIT, 5, "HIT_COUNT with the result presented and not taken");
+    expect_counter(ADDR_MISS, 3, "MISS_COUNT with the result presented and not taken");
+    ready_mode = READY_ALWAYS;
+    wait_drained();
+    total_hits = 0;
+    total_misses = 0;
     check_counters("registers");
+  endtask
+
+  // Mode 0 leaves LOOKUP_EN at 1, mode 1 disables, drains and enables again, and mode 2 holds the result port
+  // so that the pending change can be seen.
+  task automatic seed_change_in_traffic(int mode);
+    logic [31:0] status;
+    logic [HASH_W-1:0] keep_a;
+    logic [HASH_W-1:0] keep_b;
+    int accepted_before;
+    keep_a = use_seed_a;
+    keep_b = use_seed_b;
+    next_seed_a = (mode == 1) ? use_seed_a : use_seed_a ^ HASH_W'(1 + below(16'hFFFE));
+    next_seed_b = (mode == 0) ? use_seed_b : use_seed_b ^ HASH_W'(1 + below(16'hFFFE));
+
+    // entries at their buckets under the next seeds, beside those under the current ones
+    use_seed_a = next_seed_a;
+    use_seed_b = next_seed_b;
+    for (int i = 0; i < 24; i++) begin
+      void'(install(random_key()));
+    end
+    use_seed_a = keep_a;
+    use_seed_b = keep_b;
+    wait_updates();
+    old_seed_batches = 0;
+    new_seed_batches = 0;
+    last_old_seed_done = -1;
+    first_new_seed_accept = -1;
+
+    accepted_before = batches_accepted;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    traffic(80, 100, 0);
+    while (batches_accepted < accepted_before + 12) begin
+      @(negedge clk);
+    end
+    seed_change = 1;
+    if (mode == 2) begin
+      ready_mode = READY_HOLD;
+    end
+    if (next_seed_a != keep_a) begin
+      apb_write(ADDR_SEED_A, {16'h0, next_seed_a});
+    end
+    if (next_seed_b != keep_b) begin
+      apb_write(ADDR_SEED_B, {16'h0, next_seed_b});
+    end
+    if (mode == 1) begin
+      apb_write(ADDR_CTRL, UPDATE_EN | PARITY_EN);
+    end
+    pclk_cycles(SETTLE_PCLK + STATUS_LAG_PCLK);
+    if (mode == 2) begin
+      apb_read(ADDR_STATUS, status);
+      if (!(status & STATUS_SEED_PENDING) || (status & STATUS_IDLE)) begin
+        fail($sformatf("STATUS %02x with a seed change and batches in flight", status));
+      end
+      accepted_before = batches_accepted;
+      clk_cycles(100);
+      if (batches_accepted != accepted_before || req_ready) begin
+        fail("request port accepted while a seed change was pending");
+      end
+      ready_mode = READY_RANDOM;
+    end
+    if (mode == 1) begin
+      while (outstanding.size() > 0) begin
+        @(negedge clk);
+      end
+      pclk_cycles(STATUS_LAG_PCLK);
+      apb_read(ADDR_STATUS, status);
+      if (status != (STATUS_OUT_OF_RESET | STATUS_SWEEP_DONE | STATUS_COPIED | STATUS_IDLE)) begin
+        fail($sformatf("STATUS %02x when disabled and drained after a seed change", status));
+      end
+      apb_write(ADDR_CTRL, LOOKUP_EN | UPDATE_EN | PARITY_EN);
+    end
+    wait_drained();
+    seed_change = 0;
+    use_seed_a = next_seed_a;
+    use_seed_b = next_seed_b;
+    $display("seed change in traffic, mode %0d: %0d batches with the old seeds, %0d with the new", mode,
+             old_seed_batches, new_seed_batches);
+    if (old_seed_batches == 0 || new_seed_batches == 0) begin
+      fail($sformatf("seed change in traffic, mode %0d: batches not seen under both seed pairs", mode));
+    end
+    pclk_cycles(STATUS_LAG_PCLK);
+    apb_read(ADDR_STATUS, status);
+    if (status != (STATUS_OUT_OF_RESET | STATUS_SWEEP_DONE | STATUS_COPIED | STATUS_IDLE)) begin
+      fail($sformatf("STATUS %02x after the seed change", status));
+    end
   endtask
 
   // batches free of bank conflicts, each within the latency limit
@@ -960,7 +1051,7 @@
     latency_count = 0;
     latency_max = -1;
     sent = 0;
-    for (int n = 0; n < 48; n++) begin
+    for (int n = 0; n < 96; n++) begin
       distinct = groups[n % 4];
       if (n % 3 == 0) begin
         batch = repeat_batch(distinct);
@@ -1035,11 +1126,11 @@
 
     // a longer core reset: counter reads fail, other registers answer
     rst_n = 1'b0;
-    pclk_cycles(6);
+    pclk_cycles(8);
     apb_read(ADDR_HIT, value, 1);
     apb_read(ADDR_STATUS, value);
-    if (value & STATUS_OUT_OF_RESET) begin
-      fail($sformatf("STATUS %02x shows the core out of reset during its reset", value));
+    if (value & (STATUS_OUT_OF_RESET | STATUS_SWEEP_DONE | STATUS_COPIED)) begin
+      fail($sformatf("STATUS %02x during a core reset", value));
     end
     apb_expect(ADDR_CTRL, reg_ctrl, "CTRL during a core reset");
     rst_n = 1'b1;
@@ -1133,6 +1224,7 @@
     int accepted_before;
     int completed;
     int lost;
+    bit hold;
     key_t keys [LANES];
     start_up(LOOKUP_EN | UPDATE_EN | PARITY_EN);
     ready_mode = READY_RANDOM;
@@ -1196,25 +1288,60 @@
     reg_seed_a = write_data;
     configure(LOOKUP_EN | UPDATE_EN | PARITY_EN, seed_a[15:0], seed_b[15:0]);
 
-    // the reset swept through each cycle of a counter read
+    // a counter read set up in the first cycle after the release completes with the count
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = random_key();
+    end
+    send_and_wait(batch_of(keys));
+    @(negedge pclk);
+    presetn = 1'b0;
+    pclk_cycles(8);
+    presetn = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = ADDR_MISS;
+    @(negedge pclk);
+    penable = 1'b1;
+    for (int i = 0; i < APB_TIMEOUT; i++) begin
+      @(posedge pclk);
+      if (pready) begin
+        if (pslverr || prdata != LANES) begin
+          fail($sformatf("counter read set up in the first cycle after an APB reset: pslverr %0d prdata %0d", pslverr,
+                         prdata));
+        end
+        break;
+      end
+      if (i == APB_TIMEOUT - 1) begin
+        fail("counter read set up in the first cycle after an APB reset never completed");
+      end
+    end
+    @(negedge pclk);
+    apb_idle_values();
+    total_misses = 0;
+    configure(LOOKUP_EN | UPDATE_EN | PARITY_EN, seed_a[15:0], seed_b[15:0]);
+
+    // the reset swept through each cycle of a counter read, the access abandoned or held through it
     span = 70;
     completed = 0;
     lost = 0;
-    for (int offset = 0; offset < span; offset += 2) begin
+    for (int offset = 0; offset < span; offset++) begin
+      hold = offset % 2;
       for (int lane = 0; lane < LANES; lane++) begin
         keys[lane] = random_key();
       end
       send_and_wait(batch_of(keys));
       fork
-        apb_transfer(1'b0, ADDR_MISS, 0, value, error, aborted);
+        apb_transfer(1'b0, ADDR_MISS, 0, value, error, aborted, hold);
         begin
           @(negedge pclk);
-          clk_cycles(offset);
+          clk_cycles(offset / 2 * 2);
           apb_reset_pulse(RESET_NS);
         end
       join
-      if (!aborted && (error || value != LANES)) begin
-        fail($sformatf("counter read before an APB reset %0d cycles in: value %0d error %0d", offset, value, error));
+      if (error || (!aborted && !hold && value != LANES) || (hold && value != 0 && value != LANES)) begin
+        fail($sformatf("counter read %s an APB reset %0d cycles in: value %0d error %0d",
+                       hold ? "held through" : "cut by", offset / 2 * 2, value, error));
       end
       while (!presetn) begin
         @(negedge pclk);

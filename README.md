@@ -25,7 +25,7 @@ lock,design,bench` on that RTL.
 | same, top level | first placement WNS -2,082 ps (write bus across the die); with the pair feed stage and placement regions: placed WNS +22.3 ps, TNS 0 (placement parasitics); a global-route estimate reads -703 ps | top-p1, top-p3 |
 | hold at FF, uncertainty 8 ps | not measured after a clock tree | none |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
-| one batch every 3 cycles at 8 banks in the sustained workload | 2.306 cycles (`FIGURE batch_cycles`) | bench, workload run |
+| one batch every 3 cycles at 8 banks in the sustained workload | 2.33 cycles (`FIGURE batch_cycles`) | bench, workload run |
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 29.2% of the top's own cells at synthesis, 19.4% placed | bank-p2, top-p3 |
 | partitions start at 46% utilization | 46.0% at floorplan, 47.6% placed | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p2 floorplan |
@@ -45,8 +45,7 @@ lock,design,bench` on that RTL.
 - The top's placement (top-p3) meets setup only on placement parasitics: global routing on it
   did not converge (237 overflows at the band's bottom edge) and reads -703 ps. The scan chains
   at the top run to 2,087 flops, over the plan's 1,300, so the chain count must grow.
-- The bench run `test=registers` fails: it still expects the former seed rule. It stays in the
-  bench and is listed in `signoff/pending`. The other 11 runs pass.
+- All 12 bench runs pass on the RTL; mutants and coverage are not in CI yet.
 - The top's synthesized netlist has 63,897 cells against the limits file's 40,000, and 29.2% of
   them are SLVT (19.4% once placed).
 - Not run yet: coverage, mutants, gate-level simulation, the four-state Icarus run (Icarus 13
