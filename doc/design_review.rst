@@ -38,8 +38,8 @@ come from a second review of the revised plan. Bench runs are named by their
        seed change closes the request port, and the seeds are put in use once the
        port is closed and no batch is in flight.
      - ``+test=registers`` (a seed written in traffic, with the seeds of each batch
-       checked). The run fails, because it still expects seeds to move only while
-       the copied LOOKUP_EN is 0, and stands as an open miss. ``model/hlu_ports.m``.
+       checked against both seed pairs, the change asserted to happen with nothing in
+       flight). ``model/hlu_ports.m``.
    * - DR-3
      - A FIFO pointer behind a clock gate enabled by push never sees its synchronous
        reset, because push is 0 throughout reset. From an all-ones start the FIFO
