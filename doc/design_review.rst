@@ -155,7 +155,7 @@ come from a second review of the revised plan. Bench runs are named by their
        overwrite.
      - ``model/hlu_arbitration.m`` move runs with an overwrite, T = 26.
        ``+test=update`` (moves that remove the old copy by clear and by overwrite,
-       24 cycles after the write, two cycles under the specified T).
+       exactly T = 26 cycles after the write).
    * - R2-3
      - Under B0's priority rule, a lane that has lost once can lose to a flagged lane
        whose win moves the pointer past it, and then to the other flagged lanes. Its
