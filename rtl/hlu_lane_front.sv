@@ -42,8 +42,8 @@ module hlu_lane_front
   logic [HASH_W-1:0] hash_b;
 
   for (genvar r = 0; r < HASH_W; r++) begin : g_hash
-    assign hash_a[r] = ^{key_q[TUPLE_W-1:0] & HASH_MA[r], seed_a[r]};
-    assign hash_b[r] = ^{key_q[TUPLE_W-1:0] & HASH_MB[r], seed_b[r]};
+    assign hash_a[r] = ^{key_q[TUPLE_W-1:0] & HASH_MA[r*TUPLE_W +: TUPLE_W], seed_a[r]};
+    assign hash_b[r] = ^{key_q[TUPLE_W-1:0] & HASH_MB[r*TUPLE_W +: TUPLE_W], seed_b[r]};
   end
 
   // e1 registers, loaded after an accepted batch

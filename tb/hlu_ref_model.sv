@@ -28,7 +28,7 @@ package hlu_ref_model;
   function automatic logic [HASH_W-1:0] hash_a(tuple_t tuple, logic [HASH_W-1:0] seed);
     logic [HASH_W-1:0] hash;
     for (int r = 0; r < HASH_W; r++) begin
-      hash[r] = ^(HASH_MA[r] & tuple);
+      hash[r] = ^(HASH_MA[r*TUPLE_W +: TUPLE_W] & tuple);
     end
     return hash ^ seed;
   endfunction
@@ -36,7 +36,7 @@ package hlu_ref_model;
   function automatic logic [HASH_W-1:0] hash_b(tuple_t tuple, logic [HASH_W-1:0] seed);
     logic [HASH_W-1:0] hash;
     for (int r = 0; r < HASH_W; r++) begin
-      hash[r] = ^(HASH_MB[r] & tuple);
+      hash[r] = ^(HASH_MB[r*TUPLE_W +: TUPLE_W] & tuple);
     end
     return hash ^ seed;
   endfunction

@@ -49,7 +49,7 @@ package hlu_tb_keys;
       logic [2*HASH_W-1:0] swap_combination;
       int pivot;
       for (int i = 0; i < 2 * HASH_W; i++) begin
-        rows[i] = (i < HASH_W) ? hlu_hash_pkg::HASH_MA[i] : hlu_hash_pkg::HASH_MB[i - HASH_W];
+        rows[i] = (i < HASH_W) ? hlu_hash_pkg::HASH_MA[i*TUPLE_W +: TUPLE_W] : hlu_hash_pkg::HASH_MB[(i - HASH_W)*TUPLE_W +: TUPLE_W];
         solve_combination[i] = '0;
         solve_combination[i][i] = 1'b1;
         solve_unit[i] = '0;
