@@ -1,0 +1,229 @@
+=========================================================
+eco-trial: B0 trial synthesis and ECO 1 on the placed top
+=========================================================
+
+The specification asks for two trials before the RTL freeze: a synthesis of both B0 changes
+against the A0 netlist, counting the cells each adds (DR-10), and ECO 1 applied to a copy of the
+placed A0 top and timed at SS against the loop's reserve (R2-1). The B0 changes are kept as
+patches in ``eco/b0/`` and never enter the A0 build. Both trials ran on the RTL of commit
+1ad5cad, whose synthesis gives the same 63,905 cells as the placed top of run top-p3.
+
+B0 RTL
+======
+
+ECO 1 adds ``hlu_replay_flags`` to the lookup core and ``hlu_bank_priority`` to each bank
+arbiter. A lane's flag is updated in every cycle in which the lane requests a bank: the flag
+takes "lost now and lost in the last pass", and a second bit takes "lost now". At a bank, the
+pick runs on the flagged requesters when any is live and on all of them otherwise, the pointer
+moves past the winner, and the merge still takes every requester on the winner's row. This is
+the rule of ``model/hlu_arbitration.m`` with ``ARBITER_B0`` (``pick``, and the update of
+``replayed`` and ``flagged`` in the clock-edge rule), checked by reading. ECO 2 detects the
+all-ones table ID once for each lane in ``hlu_bank`` and ORs it into the table-ID term of
+``hlu_tid_match``, so the final AND in ``hlu_way_match`` keeps its inputs.
+
+Trial synthesis
+===============
+
+``make eco-trial`` synthesizes the level that each ECO changes with the flow's own
+configuration (``flow/hlu/config.mk`` or ``flow/hlu_bank/config.mk``, the flow's cell lists,
+WC corner), first from a copy of ``rtl/`` and then from the same copy with the patch applied,
+and compares Yosys's statistics per module. It ran with ``ECO_RTL`` naming an export of the
+commit's ``rtl/``. The A0 count of the top, 63,905 cells, equals the
+flow's own synthesis of the placed top, and every module that the patches do not touch comes out
+with the same count in both revisions::
+
+    eco1 at hlu: A0 63905 cells, B0 63288 cells, difference -617
+    eco2 at hlu_bank: A0 15320 cells, B0 15376 cells, difference 56
+
+.. list-table:: Cells added by the B0 patches in the trial synthesis
+   :header-rows: 1
+   :widths: 12 30 12 14 14 18
+
+   * - ECO
+     - Module
+     - Instances
+     - A0 cells
+     - B0 cells
+     - Added
+   * - 1
+     - ``hlu_bank_priority`` (new)
+     - 8
+     - 0
+     - 104
+     - 104
+   * - 1
+     - ``hlu_replay_flags`` (new)
+     - 1
+     - 0
+     - 74
+     - 74
+   * - 1
+     - ``hlu_lookup_core``
+     - 1
+     - 1,140
+     - 1,156
+     - 16
+   * - 1
+     - ``hlu_bank_arbiter``
+     - 8
+     - 3,448
+     - 2,637
+     - −811
+   * - 2
+     - ``hlu_bank``
+     - 1
+     - 2,580
+     - 2,604
+     - 24
+   * - 2
+     - ``hlu_tid_match``
+     - 32
+     - 480
+     - 512
+     - 32
+   * - 2
+     - ``hlu_way_match``
+     - 32
+     - 480
+     - 480
+     - 0
+
+ECO 2 adds 56 cells: three for each lane's wildcard and one in each of the 32 table-ID
+terms. ECO 1 adds 194 cells of new logic: 13 in each priority select, 74 in the flags (16 of
+them registers) and 16 buffers in the lookup core for the fan-out of the won and lost vectors.
+The arbiters themselves are mapped again around the select's output and come out 101 cells
+smaller each, so the top shrinks by 617 cells. That figure is a new mapping of unchanged logic
+by the delay script, not a patch size. On a copy of the RTL whose grant register had been
+restructured, the same patch mapped the arbiters 32 cells larger each.
+
+ECO 1 on the placed top
+=======================
+
+``make eco1-place-trial`` works on a copy of ``build/hlu/results/asap7/hlu/base/3_place.odb``
+from run top-p3, copied before the trial (written 04:46, MD5 cda9921f). It removes the
+combinational cells of the eight A0 arbiters and builds those of the B0 netlist in their place,
+keeping the 216 arbiter registers with their scan connections and giving them their new D
+inputs. The priority selects and the flags are built from the B0 netlist, and the lost vectors
+that the flags read are copied in from the B0 lookup core, because the A0 netlist merges them
+into the D logic of ``lost_a_q`` and ``lost_b_q``. The ports of each arbiter are found through
+the A0 netlist's cells on them. Each new cell is seeded at the mean of its placed neighbours and
+legalised with ``detailed_placement`` while every A0 cell is locked. Timing is read at SS with
+placement parasitics, ideal clocks and the functional constraints as sign-off reads them
+(``scan_en`` and ``scan_mode`` held at 0), so the slack is against the whole period. One setup
+repair round (``repair_timing_helper -setup``) follows, with unchanged cells locked again while
+the resized ones are legalised.
+
+``make eco1-place-control`` runs the same splice with the A0 arbiters of the trial synthesis in
+place of B0. It measures what the method itself costs: fresh, unrepaired cells in the loop.
+
+::
+
+    splice: 2711 cells created (16 registers), 2864 A0 cells removed, 66 buffers and ties left
+      without loads removed, 216 A0 registers kept, 2471 nets created
+    created by module: arbiters 2421, priority 104, flags 74, lookup core 112
+    placement: 2711 new cells legalised, at most 6.80 um from their seeds; 0 A0 cells moved
+      whole loop  slack -50.6 ps, 17 cells from u_lookup_core/u_flags/flagged[6] to
+        u_lookup_core/g_lane[6].u_queue/select_b[2]
+    repair: 0 cells added, 0 removed, 6 A0 cells and 3 new cells resized, 1 A0 cells moved in all
+      whole loop  slack 3.6 ps, 21 cells from u_lookup_core/g_lane[0].u_queue/pending_b to
+        u_lookup_core/g_lane[1].u_queue/select_a[3]
+
+Before repair the worst B0 path starts at a flag register, whose single INVx1 drives the 16
+priority inputs of the eight banks with a 305 ps slew (165 ps). The priority select adds three
+levels (AOI22, AND4, OA21) of about 41 ps each. The whole loop runs from the slot, pointer,
+reservation and flag registers to every register that the pick and merge reach, as the
+functional constraints name them.
+
+.. list-table:: Arbitration loop at SS, placement parasitics (slack in ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Path
+     - A0, placed
+     - A0, spliced again
+     - B0, spliced
+     - B0, after one repair
+   * - Row to row
+     - +90.2
+     - +60.7
+     - +144.6
+     - +144.6
+   * - Pending to pending
+     - +199.2
+     - +200.3
+     - +119.3
+     - +122.7
+   * - Whole loop
+     - +55.2
+     - +22.3
+     - −50.6
+     - +3.6
+   * - Flag to loop
+     -
+     -
+     - −50.6
+     - +9.6
+   * - Loop to flag
+     -
+     -
+     - +0.6
+     - +38.2
+   * - Design WNS, TNS
+     - +22.5, 0
+     - +1.1, 0
+     - −50.6, −2,358
+     - +3.6, 0
+
+ECO 1 costs 73 ps on the whole loop against the control and 52 ps against the placed A0 once
+repaired, less than the 150 to 180 ps estimated from three levels of 51 ps. The A0 loop does not
+keep the 190 ps of R2-1: it has 90.2 ps row to row and 55.2 ps over the whole loop. B0 closes at
+placement with 3.6 ps to spare, which leaves nothing for routing.
+
+As a database change the trial is far over the specification's 300 added cells: 2,711 cells
+created and 2,930 removed. In the A0 netlist the pick and the merge are mapped together from the
+request and live vectors, so no net carries the pick's input alone, and the priority select
+cannot be put in front of the pick without the arbiter's logic around it. Only a kept boundary at
+the pick's input in A0, as ``hlu_tid_match`` gives ECO 2, would confine ECO 1 to the 194 cells
+of new logic and the copied lost vectors (112 cells in this trial).
+
+Bench on B0
+===========
+
+The testbench of A0, as committed, was run as a smoke test on A0, on A0 with ECO 1 and on B0
+(Verilator, seed 1, all twelve runs). The bench checks each lane's result in batch order, so
+the order in which replays are served does not reach it. With ECO 1 alone all twelve runs pass.
+With both ECOs, ``lookup``, ``backpressure`` and ``registers`` fail on five lanes in all, each
+with table ID 0xFF, which hit where the reference model, which treats 0xFF as an ordinary table
+ID, expects a miss. That is the behaviour ECO 2 adds::
+
+    lane 6 key ffdbe66f9d33cca9a442a3ca1619: expected valid 1 hit 0 bucket 0 way 0 action 00000000,
+      seen valid 1 hit 1 bucket 0 way 2 action 5b6e6dd2
+
+.. list-table:: Workload run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A0
+     - A0 with ECO 1
+     - B0
+   * - ``batch_cycles``
+     - 2.330
+     - 2.223
+     - 2.223
+   * - ``latency_cycles``
+     - 9
+     - 9
+     - 9
+   * - Runs passed
+     - 12 of 12
+     - 12 of 12
+     - 9 of 12
+
+Not checked
+===========
+
+Scan stitching of the 16 new flag registers (they stay plain DFFHQN), the clock tree, hold at FF,
+routing and extracted parasitics, the shift mode, equivalence of the spliced database with the B0
+RTL, and signoff's [frozen] figures. ECO 2 was synthesized only: it was neither placed in the
+partition nor timed against the compare path's 150 ps reserve.
