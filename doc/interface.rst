@@ -142,7 +142,7 @@ field's width in one lane.
      - Scan test mode, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 17 each
+     - 23 each
      - Scan chains. ``scan_out`` is 0 in the RTL, and the chains exist in the netlist.
 
 Handshakes
@@ -331,7 +331,9 @@ write.
    * - SWEEP_DONE
      - the sweep after the last core reset is complete
    * - CONFIG_COPIED
-     - the core holds a configuration copy taken since its last reset
+     - the core's copy of CTRL, SEED_A and SEED_B is current. It reads 0 after either
+       reset and from a write to any of the three registers until the copy that
+       follows it is complete.
    * - SEED_PENDING
      - the core's copy of SEED_A or SEED_B differs from the seeds in use
    * - IDLE

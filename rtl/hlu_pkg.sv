@@ -17,7 +17,7 @@ package hlu_pkg;
   localparam int ROW_BITS = 128;
   localparam int QUEUE_DEPTH = 3;
   localparam int RESULT_DEPTH = 8;
-  localparam int SCAN_CHAINS = 17;
+  localparam int SCAN_CHAINS = 23;
 
   // partition operation codes
   localparam logic [2:0] OP_IDLE = 3'd0;

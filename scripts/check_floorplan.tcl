@@ -1,5 +1,6 @@
 # holds a placed database and the flow's settings to the floorplan and scan targets
 # usage: openroad -no_init -exit scripts/check_floorplan.tcl  with LEVEL, ODB and CONFIG in the environment
+# SCAN_SUMMARY names a file for the level's chains, and the top reads its partition's from PARTITION_SCAN
 
 set level $::env(LEVEL)
 set config_file $::env(CONFIG)
@@ -35,7 +36,6 @@ if {$level eq "hlu_bank"} {
     set north_patterns {*}
     set west_patterns {}
     set max_chain_flops 1300
-    set chains_expected 1
 } elseif {$level eq "hlu"} {
     set utilization_range {0.40 0.75}
     set aspect_range {2.25 2.75}
@@ -44,7 +44,6 @@ if {$level eq "hlu_bank"} {
     set north_patterns {clk rst_n req_* res_* upd_*}
     set west_patterns {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}
     set max_chain_flops 1300
-    set chains_expected 17
 } else {
     puts "FAIL level: unknown level $level"
     exit 1
@@ -240,54 +239,212 @@ if {$level eq "hlu"} {
     report_item pin_order $order_ok "lane order west to east: [join $detail {; }]"
 }
 
-# scan chains: trace each chain from its scan_in port through SI pins
+# scan chains: each scan_in port traced through buffers, inverters, scan flops and partition chains
+proc clock_port {net} {
+    global clock_ports
+    set start $net
+    if {[dict exists $clock_ports $start]} {
+        return [dict get $clock_ports $start]
+    }
+    set port ""
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            set port [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set input "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set input [$driver findITerm CLK]
+                if {$input eq "NULL"} {
+                    set input [$driver findITerm A]
+                }
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    dict set clock_ports $start $port
+    return $port
+}
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+# where a net leads through repeaters: scan inputs, partition inputs with a chain, and scan_out ports
+proc scan_sinks {net} {
+    global beads
+    set sinks {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend sinks [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SI"} {
+                    lappend sinks [list flop $inst]
+                } elseif {[dict exists $beads "$master $pin"]} {
+                    lappend sinks [list bead $inst $pin]
+                } elseif {[is_repeater $inst]} {
+                    lappend next_nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $sinks
+}
+
+# registers whose D a flop's output reaches through repeaters alone
+proc data_successors {flop} {
+    set found {}
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend found [$inst getName]
+                } elseif {[is_repeater $inst]} {
+                    lappend next_nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $found
+}
+
+# partition chains, from the partition's own check: master, input pin, output pin, flops, clock pin
+set beads [dict create]
+if {$level eq "hlu"} {
+    if {![info exists ::env(PARTITION_SCAN)] || ![file readable $::env(PARTITION_SCAN)]} {
+        puts "FAIL scan_partitions: PARTITION_SCAN does not name the partition check's chain summary"
+        exit 1
+    }
+    set summary [open $::env(PARTITION_SCAN)]
+    while {[gets $summary line] >= 0} {
+        lassign $line master in_pin out_pin flops clock
+        dict set beads "$master $in_pin" [list $out_pin $flops $clock]
+    }
+    close $summary
+}
+
+set clock_ports [dict create]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+        incr scan_flops
+    }
+}
+
 set chains 0
+set ports 0
 set longest 0
+set on_chains 0
 set chain_faults {}
+set clock_faults {}
+set chain_summary {}
+set visited [dict create]
 foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+    set port [$bterm getName]
+    if {![regexp {^scan_in(\[\d+\])?$} $port -> index]} {
         continue
     }
+    incr ports
     set net [$bterm getNet]
     set length 0
-    set last_name ""
-    set visited [dict create]
-    while {$net ne "NULL"} {
-        set next_inst ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next_inst [$iterm getInst]
-                break
-            }
-        }
-        if {$next_inst eq ""} {
+    set clocks {}
+    set first_stage ""
+    set end ""
+    while {$end eq ""} {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+            set end "$port forks or breaks after $length flops ([llength $sinks] scan sinks)"
             break
         }
-        if {[dict exists $visited [$next_inst getName]]} {
-            lappend chain_faults "[$bterm getName] loops at [$next_inst getName]"
+        lassign [lindex $sinks 0] kind object pin
+        if {$first_stage ne ""} {
+            if {$kind eq "port"} {
+                lappend chain_faults "$port ends on synchroniser first stage [$first_stage getName]"
+            } elseif {$kind ne "flop" || [$object getName] ni [data_successors $first_stage]} {
+                lappend chain_faults "$port: synchroniser first stage [$first_stage getName] is not followed by its second stage"
+            }
+            set first_stage ""
+        }
+        if {$kind eq "port"} {
+            if {$object ne "scan_out$index"} {
+                set end "$port ends at $object"
+            } else {
+                set end done
+            }
             break
         }
-        dict set visited [$next_inst getName] 1
-        incr length
-        set last_name [$next_inst getName]
-        set net "NULL"
-        foreach iterm [$next_inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
-            }
+        set name [$object getName]
+        if {[dict exists $visited $name]} {
+            set end "$port meets $name a second time"
+            break
         }
+        dict set visited $name 1
+        if {$kind eq "flop"} {
+            incr length
+            incr on_chains
+            dict set clocks [clock_port [[$object findITerm CLK] getNet]] 1
+            if {[string match *first_q* $name]} {
+                set first_stage $object
+            }
+            set net [[$object findITerm QN] getNet]
+        } else {
+            lassign [dict get $beads "[[$object getMaster] getName] $pin"] out_pin flops clock
+            incr length $flops
+            dict set clocks [clock_port [[$object findITerm $clock] getNet]] 1
+            set net [[$object findITerm $out_pin] getNet]
+        }
+    }
+    if {$end ne "done"} {
+        lappend chain_faults $end
+        continue
     }
     if {$length > 0} {
         incr chains
     }
     set longest [expr {max($longest, $length)}]
-    if {[regexp {sync.*stage1|stage1.*sync|sync_q\[0\]} $last_name]} {
-        lappend chain_faults "[$bterm getName] ends on a synchroniser first stage ($last_name)"
+    if {[dict size $clocks] != 1 || [dict keys $clocks] eq ""} {
+        lappend clock_faults "$port clocked from [join [dict keys $clocks] {, }]"
     }
+    lappend chain_summary [list $port scan_out$index $length [lindex [dict keys $clocks] 0]]
 }
-report_item scan_chains [expr {$chains == $chains_expected}] "$chains stitched chains, expected $chains_expected"
+report_item scan_chains [expr {$ports > 0 && $chains == $ports}] "$chains chains from $ports scan inputs to their own scan outputs"
 report_item scan_length [expr {$chains > 0 && $longest <= $max_chain_flops}] "longest chain $longest flops, limit $max_chain_flops"
-report_item scan_structure [expr {[llength $chain_faults] == 0}] [join $chain_faults {; }]
+report_item scan_structure [expr {[llength $chain_faults] == 0}] [join [lrange $chain_faults 0 9] {; }]
+report_item scan_clocks [expr {[llength $clock_faults] == 0}] "one clock a chain: [join [lrange $clock_faults 0 9] {; }]"
+report_item scan_coverage [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on chains"
+
+# chain summary for the level above
+if {[info exists ::env(SCAN_SUMMARY)]} {
+    set summary [open $::env(SCAN_SUMMARY) w]
+    foreach chain $chain_summary {
+        lassign $chain in_pin out_pin flops clock
+        puts $summary [list $level $in_pin $out_pin $flops $clock]
+    }
+    close $summary
+}
 
 puts "floorplan check $level: $checked checks, $failures failed"
 if {$failures > 0} {

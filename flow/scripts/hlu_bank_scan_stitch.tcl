@@ -13,6 +13,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the partition holds no synchroniser, and this chain order would not keep one as a fixed segment
+set stages [lsearch -all -inline -glob [lmap flop $flops {$flop getName}] *first_q*]
+if {[llength $stages] > 0} {
+  utl::error FLW 976 "synchroniser stages in the partition's chain: [lrange $stages 0 4]"
+}
+
 # an even number of columns of about 12 um
 set columns [expr {2 * int(ceil(($core_right - $core_left) / [ord::microns_to_dbu 24.0]))}]
 set column_width [expr {double($core_right - $core_left) / $columns}]

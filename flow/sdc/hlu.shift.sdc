@@ -34,12 +34,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ports by the clock that they are timed against
 set core_inputs [concat [get_ports -filter "direction == input" {req_* res_* upd_* rst_n scan_en scan_mode}] \
   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]]
 set core_outputs [concat [get_ports -filter "direction == output" {req_* res_* upd_*}] \
   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]]
-set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*] scan_in[16]}]
-set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[16]}]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+    scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]]
+set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*] scan_in[22]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[22]}]
 
 # drivers and loads outside the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
