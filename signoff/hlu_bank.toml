@@ -48,3 +48,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# the partition's own ports, beside the top's bench, which reaches only the operations that the top issues
+[[extra_bench]]
+top = "hlu_bank_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/hlu_ref_model.sv", "tb/hlu_tb_keys.sv", "tb/hlu_bank_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=operations"]

@@ -258,6 +258,7 @@ module hlu_tb;
   longint last_update = -1000;
   bit last_update_clear = 0;
   longint last_accept = -1000;
+  longint accept_cycles [$];
   longint done_cycles [$];
   bit record_done = 0;
   bit latency_strict = 0;
@@ -364,6 +365,7 @@ module hlu_tb;
     outstanding.push_back(record);
     batches_accepted++;
     last_accept = cycle;
+    accept_cycles.push_back(cycle);
     if (outstanding.size() > RESULT_DEPTH) begin
       fail($sformatf("%0d batches in flight, over the %0d allowed", outstanding.size(), RESULT_DEPTH));
     end

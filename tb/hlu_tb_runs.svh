@@ -147,6 +147,95 @@
     flows.delete();
   endtask
 
+  // a key in each way of each bank, found from every lane
+  task automatic lookup_every_way();
+    localparam int ENTRIES = NUM_BANKS * NUM_WAYS;
+    key_t stored [ENTRIES];
+    key_t keys [LANES];
+    int row;
+    int half_bank;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      row = below(ROWS);
+      half_bank = bank % HALF_BANKS;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        if (bank < HALF_BANKS) begin
+          stored[NUM_WAYS*bank + w] = make_key(half_bank, row, below(HALF_BANKS), below(ROWS));
+        end else begin
+          stored[NUM_WAYS*bank + w] = make_key(below(HALF_BANKS), below(ROWS), half_bank, row);
+        end
+        queue_update(1'b0, bank, row, w, stored[NUM_WAYS*bank + w], random32());
+      end
+    end
+    wait_updates();
+    for (int n = 0; n < ENTRIES; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        keys[lane] = stored[(n + 5 * lane) % ENTRIES];
+      end
+      send(batch_of(keys));
+    end
+    wait_drained();
+  endtask
+
+  // The unit stores an entry wherever the update port puts it, so a key one bit away from the lane key can be
+  // written into the lane key's own buckets. Over the loop each way of each bank holds every one-bit neighbour once.
+  task automatic near_misses();
+    int rows_a [HALF_BANKS];
+    int rows_b [HALF_BANKS];
+    int flip;
+    key_t key;
+    key_t neighbour;
+    key_t keys [LANES];
+    foreach (rows_a[b]) begin
+      rows_a[b] = below(ROWS);
+      rows_b[b] = below(ROWS);
+    end
+    for (int step = 0; step < KEY_W; step++) begin
+      for (int b = 0; b < HALF_BANKS; b++) begin
+        key = make_key(b, rows_a[b], b, rows_b[b]);
+        for (int w = 0; w < NUM_WAYS; w++) begin
+          flip = (step + w * KEY_W / NUM_WAYS) % KEY_W;
+          neighbour = key;
+          neighbour[flip] = ~neighbour[flip];
+          queue_update(1'b0, b, rows_a[b], w, neighbour, random32());
+          flip = (flip + KEY_W / 8) % KEY_W;
+          neighbour = key;
+          neighbour[flip] = ~neighbour[flip];
+          queue_update(1'b0, HALF_BANKS + b, rows_b[b], w, neighbour, random32());
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          keys[lane] = key;
+        end
+        send_and_wait(batch_of(keys));
+      end
+    end
+  endtask
+
+  // one key in several ways of a bucket, the others holding keys of the same buckets
+  task automatic duplicate_ways();
+    key_t key;
+    key_t keys [LANES];
+    int row;
+    int half_bank;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      row = below(ROWS);
+      half_bank = bank % HALF_BANKS;
+      for (int ways = 1; ways < (1 << NUM_WAYS); ways++) begin
+        if (bank < HALF_BANKS) begin
+          key = make_key(half_bank, row, below(HALF_BANKS), below(ROWS));
+        end else begin
+          key = make_key(below(HALF_BANKS), below(ROWS), half_bank, row);
+        end
+        for (int w = 0; w < NUM_WAYS; w++) begin
+          queue_update(1'b0, bank, row, w, ways[w] ? key : twin_key(key), random32());
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          keys[lane] = key;
+        end
+        send_and_wait(batch_of(keys));
+      end
+    end
+  endtask
+
   // hits and misses in both buckets and every way
   task automatic run_lookup();
     key_t key;
@@ -191,6 +280,11 @@
     if (seen_misses == 0 || seen_empty_batches == 0) begin
       fail("no miss or no batch without valid lanes was seen");
     end
+
+    // every bank, way and lane, near misses and duplicates
+    lookup_every_way();
+    near_misses();
+    duplicate_ways();
     check_counters("lookup");
   endtask
 
@@ -272,6 +366,191 @@
     end
   endtask
 
+  // The bench's copy of each bank's round-robin pointer, and the replays of a burst of batches offered to an idle
+  // unit. Each lookup enters its lane's queue two edges after its request transfer, becomes the slot at once when the
+  // lane's slot is free, and otherwise at the edge where the slot ahead of it frees.
+  int rr_pointer [NUM_BANKS];
+
+  function automatic int arbitrate(batch_t batches [$], longint accepts [$]);
+    int waiting [LANES][$];
+    int slot [LANES];
+    bit pending [LANES][2];
+    place_t place [LANES][2];
+    bit busy;
+    int replays;
+    int winner;
+    int lane;
+    int half;
+    longint now;
+    replays = 0;
+    for (int l = 0; l < LANES; l++) begin
+      slot[l] = -1;
+    end
+    now = accepts[0] + 2;
+    do begin
+      // grants from the slots of the previous cycle
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        half = (bank >= HALF_BANKS) ? 1 : 0;
+        winner = -1;
+        for (int step = 0; step < LANES; step++) begin
+          lane = (rr_pointer[bank] + step) % LANES;
+          if (winner < 0 && slot[lane] >= 0 && pending[lane][half] && place[lane][half].bank == bank) begin
+            winner = lane;
+          end
+        end
+        if (winner < 0) begin
+          continue;
+        end
+        for (int l = 0; l < LANES; l++) begin
+          if (slot[l] >= 0 && pending[l][half] && place[l][half].bank == bank) begin
+            if (place[l][half].row == place[winner][half].row) begin
+              pending[l][half] = 0;
+            end else begin
+              replays++;
+            end
+          end
+        end
+        rr_pointer[bank] = (winner + 1) % LANES;
+      end
+
+      // slots whose halves are served free, and the queues take the lookups transferred two edges before
+      for (int l = 0; l < LANES; l++) begin
+        if (slot[l] >= 0 && !pending[l][0] && !pending[l][1]) begin
+          slot[l] = -1;
+        end
+        foreach (accepts[k]) begin
+          if (accepts[k] + 2 == now) begin
+            waiting[l].push_back(k);
+          end
+        end
+        if (slot[l] < 0 && waiting[l].size() > 0) begin
+          slot[l] = waiting[l].pop_front();
+          for (int h = 0; h < 2; h++) begin
+            place[l][h] = place_of(batches[slot[l]].keys[KEY_W*l +: KEY_W], h[0]);
+            pending[l][h] = batches[slot[l]].lane_valid[l];
+          end
+        end
+      end
+      now++;
+      busy = now <= accepts[accepts.size() - 1] + 2;
+      for (int l = 0; l < LANES; l++) begin
+        busy |= slot[l] >= 0;
+      end
+    end while (busy);
+    return replays;
+  endfunction
+
+  // a burst of batches offered back to back to an idle unit, with its replays checked
+  task automatic replay_burst(batch_t batches [$], string what);
+    int expected;
+    int accepted_before;
+    accepted_before = batches_accepted;
+    accept_cycles.delete();
+    foreach (batches[i]) begin
+      batches[i].wait_idle = i == 0;
+      send(batches[i]);
+    end
+    wait_drained();
+    if (batches_accepted != accepted_before + batches.size() || accept_cycles.size() != batches.size()) begin
+      fail($sformatf("%s: %0d of %0d batches accepted", what, batches_accepted - accepted_before, batches.size()));
+      return;
+    end
+    expected = arbitrate(batches, accept_cycles);
+    expect_counter(ADDR_REPLAY, expected, what);
+  endtask
+
+  // one lane alone at each bank moves every pointer to a known lane
+  task automatic set_pointers();
+    key_t keys [LANES];
+    int order [LANES];
+    int held;
+    int swap_with;
+    int shift;
+    batch_t batch;
+    batch_t burst [$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      order[lane] = lane;
+    end
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      swap_with = below(lane + 1);
+      held = order[lane];
+      order[lane] = order[swap_with];
+      order[swap_with] = held;
+    end
+    shift = below(HALF_BANKS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = random_key();
+    end
+    for (int b = 0; b < HALF_BANKS; b++) begin
+      keys[order[b]] = make_key(b, below(ROWS), (b + shift) % HALF_BANKS, below(ROWS));
+    end
+    batch = batch_of(keys);
+    batch.lane_valid = '0;
+    for (int b = 0; b < HALF_BANKS; b++) begin
+      batch.lane_valid[order[b]] = 1'b1;
+    end
+    burst.push_back(batch);
+    replay_burst(burst, "replays of lanes alone at their banks");
+  endtask
+
+  // bursts of one to three batches on a few rows of two banks in each half, so that fresh and replayed lookups meet
+  task automatic replay_order(int count);
+    key_t keys [LANES];
+    int banks_a [2];
+    int banks_b [2];
+    int rows [2][3];
+    batch_t batch;
+    batch_t burst [$];
+    set_pointers();
+    for (int n = 0; n < count; n++) begin
+      banks_a[0] = below(HALF_BANKS);
+      banks_a[1] = (banks_a[0] + 1 + below(HALF_BANKS - 1)) % HALF_BANKS;
+      banks_b[0] = below(HALF_BANKS);
+      banks_b[1] = (banks_b[0] + 1 + below(HALF_BANKS - 1)) % HALF_BANKS;
+      for (int half = 0; half < 2; half++) begin
+        for (int r = 0; r < 3; r++) begin
+          rows[half][r] = below(ROWS);
+        end
+      end
+      burst.delete();
+      for (int k = 0; k <= n % 3; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          keys[lane] = make_key(banks_a[below(2)], rows[0][below(3)], banks_b[below(2)], rows[1][below(3)]);
+          if (chance(40)) begin
+            void'(install(keys[lane]));
+          end
+        end
+        batch = batch_of(keys);
+        if (chance(25)) begin
+          batch.lane_valid[below(LANES)] = 1'b0;
+        end
+        burst.push_back(batch);
+      end
+      wait_updates();
+      replay_burst(burst, $sformatf("replays of burst %0d served in round-robin order", n));
+    end
+  endtask
+
+  // every lane on one row in each half, so that each lane in turn wins and merges the others
+  task automatic merge_rounds(int row_a, int row_b);
+    key_t keys [LANES];
+    int bank_a;
+    int bank_b;
+    bank_a = below(HALF_BANKS);
+    bank_b = below(HALF_BANKS);
+    for (int n = 0; n < LANES; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        keys[lane] = make_key(bank_a, row_a, bank_b, row_b);
+        if (n == 0 && lane % 2 == 0) begin
+          void'(install(keys[lane]));
+        end
+      end
+      wait_updates();
+      send_and_wait(batch_of(keys));
+    end
+    expect_counter(ADDR_REPLAY, 0, $sformatf("replays with all lanes on rows %02x and %02x", row_a, row_b));
+  endtask
+
   // eight lanes on eight rows of one bank, back to back, with merges inside and across batches
   task automatic run_conflict();
     batch_t batches [$];
@@ -347,6 +626,11 @@
       expect_counter(ADDR_REPLAY, (pattern == 0 || pattern == 3) ? 28 : (pattern == 1) ? 12 : 0,
                      $sformatf("replays of single batch pattern %0d", pattern));
     end
+
+    // merges on rows of all ones and all zeros, and replays in round-robin order
+    merge_rounds(ROWS - 1, 0);
+    merge_rounds(0, ROWS - 1);
+    replay_order(48);
   endtask
 
   // writes, clears, read-modify-write, back-to-back updates, visibility and moves
@@ -646,6 +930,40 @@
     end
   endtask
 
+  // A bad row in each way of each bank, read by every lane, with a good copy in the next way. Only the parity bit of
+  // key byte 0 can be stored inverted through the ports, so the checks of the other bytes and of the valid pair meet
+  // a bad row only after an upset in a macro.
+  task automatic parity_every_way();
+    key_t keys [LANES];
+    key_t key;
+    int row;
+    int half_bank;
+    int injected_before;
+    injected_before = injected_writes;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      row = below(ROWS);
+      half_bank = bank % HALF_BANKS;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        if (bank < HALF_BANKS) begin
+          key = make_key(half_bank, row, below(HALF_BANKS), below(ROWS));
+        end else begin
+          key = make_key(below(HALF_BANKS), below(ROWS), half_bank, row);
+        end
+        arm_injection();
+        queue_update(1'b0, bank, row, w, key, random32());
+        if (w + 1 < NUM_WAYS) begin
+          queue_update(1'b0, bank, row, w + 1, key, random32());
+        end
+        wait_updates();
+        for (int lane = 0; lane < LANES; lane++) begin
+          keys[lane] = key;
+        end
+        parity_lookup(keys, $sformatf("bad way %0d of bank %0d", w, bank));
+      end
+    end
+    expect_injected(injected_before + NUM_BANKS * NUM_WAYS, "a bad row in each way");
+  endtask
+
   task automatic run_parity();
     key_t keys [LANES];
     key_t bad_a;
@@ -778,6 +1096,7 @@
       keys[lane] = flows[flows.size() - 1 - lane % 4].key;
     end
     parity_lookup(keys, "after two arming writes and an APB reset");
+    parity_every_way();
     check_counters("parity");
   endtask
 
