@@ -105,12 +105,13 @@ stages.
      - Hit and way of each lane, the value row and the count of bad ways.
    * - E7
      - result path
-     - Response registers of all banks at the top, with the grant information
-       aligned to them.
+     - Response registers of all banks at the top: each bank's value row, and for
+       each lane that the bank served a select bit for the way that hit, with the
+       grant information aligned to them.
    * - E8
      - result path
-     - Lane result (bank, then way select, then the two halves combined), pushed into
-       the lane's result FIFO.
+     - Lane result (each bucket's action word picked by its one-hot selects, bucket A
+       before B, then the two halves combined), pushed into the lane's result FIFO.
    * - E9
      - result path
      - Gather pops one entry from each lane's FIFO into the skid buffer, and
@@ -119,7 +120,17 @@ stages.
 A conflict-free batch is presented 9 cycles after E0, against the specification's
 limit of 11, and two spare cycles remain. Every partition input passes the E4 stage,
 and the result path delays its copy of the grant information by one more register so
-that it still meets the responses at E7.
+that it still meets the responses at E7. PARITY_EN passes one more register between
+the control unit at the west end and the pair feeds, so a bucket read may be checked
+under either value for a cycle around a change, as *Dinant-HLU ports and registers*
+allows.
+
+The response registers decode each served lane's hit and way into one select bit for
+each way as they load, so that the E7 to E8 path starts from the word selects. Within
+a bucket a lane is served by one bank and a bank reports one way, so the selects of a
+bucket are one-hot and its action word is an OR of the selected words. That path then
+has about six gate levels, and it can carry the response across the band to a lane's
+FIFO within its cycle.
 
 The E4 stage was added after the first top placement (run top-p1). There the write
 bus reached bank 0 only 2.9 ns after its E3 register, because every broadcast net
@@ -481,7 +492,10 @@ case a write ends just after a copy has loaded the holding register with the old
 values. That copy's request and acknowledge then rise and fall (0.3 + 3 + 0.3 + 3
 periods), and the new copy's request crosses (0.3), which makes 6.9 ``pclk`` periods.
 A value written to CTRL, SEED_A or SEED_B therefore reaches the core within 8 ``pclk``
-periods after the end of the write.
+periods after the end of the write. STATUS[2] (CONFIG_COPIED) rises only when the new
+copy's acknowledge has risen and fallen again on the ``pclk`` side, which adds up to
+6.6 periods, so software that polls it must allow about 15 ``pclk`` periods. The
+testbench allows 30 and saw at most 18, counted between STATUS reads 3 periods apart.
 
 The core opens the request port through the registered enable ``lookup_open``, which
 is 1 while the copied LOOKUP_EN is 1, no seed change is pending, the sweep is done and
@@ -516,9 +530,15 @@ flop has a synchronous reset or none. Each reset is synchronised by ``hlu_rst_sy
 ``clk`` only, and the ``pclk`` side learns of the core reset from the core's
 out-of-reset flag, as given under `Registers and clock crossings`_. ``presetn`` is
 synchronised into ``pclk``. In the core, the synchronised reset reaches the logic
-through a two-stage register tree, and it reaches the partitions as their ``rst_n``
-pin. While ``scan_mode`` is 1 the synchronised resets are held inactive. The outcome
-of each reset at the ports is given in *Dinant-HLU ports and registers*.
+through a two-stage register tree to the control unit, the port gate and the
+partitions' ``rst_n`` pins. The other units take it from one more register, repeated
+beside each of them (lookup core, result path and each lane front end), so that no
+single net carries the reset along the band, and they leave reset one cycle after the
+control unit. Registers whose sources are reset, such as the grant and response
+pipelines, the pair feeds and the result registers, take no reset of their own,
+because they are flushed within a few cycles of the reset, which lasts far longer.
+While ``scan_mode`` is 1 the synchronised resets are held inactive. The outcome of each
+reset at the ports is given in *Dinant-HLU ports and registers*.
 
 A port-open flag at the top falls at the same edge as the internal core reset rises.
 It gates ``req_ready``, ``upd_ready``, ``res_valid`` and the result data, so no port
@@ -577,7 +597,31 @@ Scan and clock gating
 =====================
 
 Scan flops (SDFH) are swapped in after synthesis, and chains are stitched by location
-within one clock domain each. There are 17 chains.
+within one clock domain each. A chain holds at most 1,300 flops, and ``SCAN_CHAINS`` in
+``hlu_pkg`` gives the port count, 23. The count follows from the flops of the first
+placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Scan flops
+     - Flops
+     - Chains
+   * - Top, ``clk`` domain
+     - 16,770
+     - 14
+   * - Each partition
+     - 1,209
+     - 1, through its own scan pins
+   * - Top, ``pclk`` domain
+     - 139
+     - 1
+
+Thirteen chains would hold the band's flops at 1,290 each, only 10 under the limit,
+while the top's flop count still moves with its wire stages and the B0 changes. The
+band therefore takes 14 chains of about 1,200 flops, the length of a partition's
+chain, which leaves room for about 1,400 more flops.
 
 .. list-table::
    :header-rows: 1
@@ -586,26 +630,42 @@ within one clock domain each. There are 17 chains.
    * - Chains
      - Clock
      - Contents
-     - Length, planned
-   * - 0 to 7
+     - Length
+   * - 0 to 13
      - ``clk``
-     - The band, stitched by location from west to east
-     - about 1,300 flops
-   * - 8 to 15
+     - The band, one horizontal strip each, south to north
+     - 1,197 or 1,198 flops
+   * - 14 to 21
      - ``clk``
      - One partition each, through the partition's ``scan_in`` and ``scan_out``
-     - about 1,200 flops
-   * - 16
+     - 1,209 flops
+   * - 22
      - ``pclk``
      - APB registers and the ``pclk`` side of the crossings
-     - a few hundred flops
+     - 139 flops
 
-The top holds about 10,500 flops and each partition about 1,200, which sets the
-lengths. At 6 banks the band takes 10 chains and the partitions 6, so that the count
-stays 17. Each synchroniser is stitched as a fixed segment, first stage then second,
-and never ends a chain, so that no chain joins a first stage to an unrelated flop.
-Scan ports sit on the west edge. The flow's constraints leave ``scan_en`` free so that
-shift paths get hold repair, and the sign-off modes hold it by case analysis.
+The band's flops are shared out evenly by count over its chains. Each band chain runs
+east along the lower half of its strip and back west along the upper half, so that
+it starts and ends near the scan pins on the west edge. A partition's chain is a
+fixed segment that the top's stitching leaves whole, and the RTL joins its scan pins
+to the top's ports. At 6 banks the two ports that no partition takes go to the band.
+
+Each synchroniser is stitched as a fixed segment, its first stage followed at once by
+its second, and never ends a chain, so that no chain joins a first stage to an
+unrelated flop. The partition holds no synchroniser, since its reset arrives already
+synchronised from the top's reset tree. Scan ports sit on the west edge. The flow's
+constraints leave ``scan_en`` free so that shift paths get hold repair, and the
+sign-off modes hold it by case analysis.
+
+The scan check, run on the partition in CI and on the top by
+``make top-floorplan-check``, traces every chain from ``scan_in[k]`` to ``scan_out[k]``
+through repeaters and partition chains. It fails a chain that is longer than 1,300 flops,
+changes clock domain, splits a synchroniser or ends on its first stage, and it fails
+a scan flop on no chain. The shift simulation (``make scan-flush-bank``,
+``make scan-flush-top``) holds ``scan_en`` and ``scan_mode`` at 1 and shifts 3,232
+random bits into every chain. It fails a chain whose output is not that sequence,
+true or inverted, delayed by some length of up to 1,600 flops, which it reports as the
+chain's length.
 
 Clock gates are ``hlu_icg`` wrappers around ``ICGx1_ASAP7_75t_L``. The wrapper's enable is
 the functional enable ORed with its domain's synchronised reset, and its SE pin is
@@ -685,6 +745,42 @@ The band routes horizontally on M4 (48 nm pitch) and M6 (64 nm pitch), which giv
 which is rounded up to 120 um. At 6 banks three partitions lie on each side of the
 cut, and the band needs about 108 um, rounded to 110 um.
 
+The band's logic is placed by regions that guide global placement and are released
+before legalisation.
+
+.. list-table:: Placement regions in the band
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Region
+     - Place
+     - Cells over area
+   * - Pair feed
+     - Strip over the pair's two partitions, above a 2 um row keep-out
+     - 15%
+   * - Arbitration loop
+     - Square on the band's centre line, above the feeds
+     - 50%
+   * - Response registers
+     - One half of the banks on each side of the loop
+     - 45%
+   * - Lookup core
+     - Above the loop, up to the lane front ends
+     - 45%
+   * - Lane front end
+     - Under the lane's key pins, the band's north 30%
+     - by the pins' span
+
+The feed strips hold their registers at 15%, because each feed net drops into the pin
+edges of both partitions of its pair and crosses the channel between them, and at 30%
+the registers and that wiring crowded the channel mouths. The loop is the fan-in of the
+slot, pointer, grant and status registers within the lookup core, and keeping it
+together keeps the wires between lanes and arbiters short. Each half's response
+registers pick every lane's word of that half beside them, so that one result a lane
+leaves each half, and the two results meet at the lane's FIFO. Global routing keeps back
+0.25 of M2 and M3, where the cells' pins are reached, and 0.10 of M4 to M7, which carry
+the band's long nets.
+
 .. list-table:: Pins against edges, 8 banks
    :header-rows: 1
    :widths: 25 15 60
@@ -698,8 +794,8 @@ cut, and the band needs about 108 um, rounded to 110 um.
        middle half of the edge (about 422 um) on M5 and M7, which give 15,400 tracks
        there, so the pins use 9% of them.
    * - Die, west
-     - 115
-     - APB 79 and scan 36, on M4 and M6 along 337 um.
+     - 127
+     - APB 79 and scan 48, on M4 and M6 along 337 um.
    * - Partition, north
      - 1,223
      - Lookup 20, keys 896, write bus 147, response 155, clock, reset and scan 5,
@@ -877,7 +973,7 @@ placement, the models and the testbench are entered beside them.
    * - Top's own cells
      - 36,000 to 40,000
      - Counted from its units, about 10,500 flops, limit 40,000
-     - about 40,000 to 45,000 at synthesis, the exact count in the runs record
+     - 53,939 at synthesis without buffers and ties, 16,870 flops (run top-p6)
    * - Cells in all
      - about 182,000 at 8 banks
      - ``NUM_BANKS`` times the partition plus the top
@@ -907,7 +1003,9 @@ placement, the models and the testbench are entered beside them.
      - At least 190 ps of slack at SS
      - Synthesized and unplaced, at SS with the 5% derate and 30 ps of uncertainty:
        worst path of 15 cells (9 logic), 565 ps, 390 ps of slack. Pending flag to
-       pending flag: 13 cells, 409 ps of slack. Not yet measured placed.
+       pending flag: 13 cells, 409 ps of slack. Placed, on global-route parasitics
+       (run top-p6): row to row 192.9 ps, pending to pending 301.6 ps, to the
+       credit flag 204.3 ps of slack.
    * - Compare path
      - about 800 ps
      - At least 150 ps of slack at SS
@@ -919,11 +1017,15 @@ placement, the models and the testbench are entered beside them.
    * - ECO 1 cells added
      - at most 300
      - Trial synthesis on the A0 netlist
-     - trial not yet run
+     - 194 of new logic (run eco-trial): 13 in each bank's priority select, 74 in the
+       replay flags, 16 in the lookup core. The arbiters map 811 cells smaller around
+       the select. Spliced into the placed top, the arbiters' logic is replaced whole
+       (2,711 cells), because no A0 net carries the pick's input alone.
    * - ECO 2 cells added
      - about 70
      - Trial synthesis on the A0 netlist
-     - trial not yet run
+     - 56 (run eco-trial): three for each lane's wildcard, one in each
+       ``hlu_tid_match``
    * - SLVT share
      - at most 25% of cells
      - Specification's limit

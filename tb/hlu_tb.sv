@@ -22,6 +22,10 @@ module hlu_tb;
   localparam int SETTLE_PCLK = 8;
   localparam int STATUS_LAG_PCLK = 4;
 
+  // A configuration write can wait for a copy already under way and then take its own, two four-phase handshakes
+  // of about 6.6 pclk periods each. No limit is set for the end of a copy, so CONFIG_COPIED is given 30 periods.
+  localparam int COPY_PCLK = 30;
+
   // T, the longest gap between the two bucket reads of one lookup, and so the shortest spacing between the write of
   // a moved entry and the removal of its old copy
   localparam int MOVE_GAP = 26;
@@ -899,6 +903,62 @@ module hlu_tb;
     repeat (count) @(negedge pclk);
   endtask
 
+  // configuration copy status
+  int copy_checks = 0;
+  int copy_longest = 0;
+
+  // CONFIG_COPIED reads 1 within COPY_PCLK, counted from the given pclk cycle or from the first read that sees the
+  // core out of reset, and never while the core is seen in reset
+  task automatic wait_copied(input string what, output logic [31:0] status, input longint since = -1);
+    longint start;
+    start = (since < 0) ? pcycle : since;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (!(status & STATUS_OUT_OF_RESET)) begin
+        start = pcycle;
+        if (status & STATUS_COPIED) begin
+          fail($sformatf("%s: STATUS %02x, CONFIG_COPIED with the core in reset", what, status));
+        end
+      end else if (status & STATUS_COPIED) begin
+        break;
+      end
+      if (pcycle - start > COPY_PCLK) begin
+        fail($sformatf("%s: CONFIG_COPIED still 0 after %0d pclk periods (STATUS %02x)", what, pcycle - start,
+                       status));
+        break;
+      end
+    end
+    copy_checks++;
+    if (pcycle - start > copy_longest) begin
+      copy_longest = int'(pcycle - start);
+    end
+  endtask
+
+  // called at the end of a configuration write or at the release of a reset: 0 at once, then 1, and 1 throughout
+  // a spell with no write
+  task automatic check_copy(input string what);
+    logic [31:0] status;
+    longint start;
+    start = pcycle;
+    apb_read(ADDR_STATUS, status);
+    if (status & STATUS_COPIED) begin
+      fail($sformatf("%s: STATUS %02x, CONFIG_COPIED 1 before the copy could complete", what, status));
+    end
+    wait_copied(what, status, (status & STATUS_OUT_OF_RESET) ? start : -1);
+    repeat (3) begin
+      pclk_cycles(below(12));
+      apb_read(ADDR_STATUS, status);
+      if (!(status & STATUS_COPIED)) begin
+        fail($sformatf("%s: STATUS %02x, CONFIG_COPIED fell with no configuration write", what, status));
+      end
+    end
+  endtask
+
+  task automatic write_and_check_copy(input logic [7:0] addr, input logic [31:0] data, input string what);
+    apb_write(addr, data);
+    check_copy(what);
+  endtask
+
   task automatic clk_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1182,6 +1242,10 @@ module hlu_tb;
 
     $display("%0d cycles, %0d batches and %0d updates accepted, %0d batches checked", cycle, batches_accepted,
              updates_accepted, batches_done);
+    if (copy_checks > 0) begin
+      $display("%0d configuration copies checked, CONFIG_COPIED read 1 within %0d pclk periods", copy_checks,
+               copy_longest);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

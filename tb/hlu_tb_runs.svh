@@ -1111,6 +1111,8 @@
     batch_t batch;
     flow_t flow;
     logic [7:0] unmapped [6] = '{8'h20, 8'h24, 8'h3C, 8'h40, 8'h80, 8'hFC};
+    logic [7:0] config_regs [3] = '{ADDR_CTRL, ADDR_SEED_A, ADDR_SEED_B};
+    logic [7:0] addr;
 
     // reset values and status after the sweep
     drive_random = 1;
@@ -1127,6 +1129,7 @@
     @(negedge clk);
     drive_random = 0;
     pclk_cycles(2);
+    check_copy("release of both resets");
     apb_expect(ADDR_CTRL, 0, "CTRL after reset");
     apb_expect(ADDR_SEED_A, 0, "SEED_A after reset");
     apb_expect(ADDR_SEED_B, 0, "SEED_B after reset");
@@ -1155,6 +1158,33 @@
     apb_write(ADDR_CTRL, 32'hFFFF_FFF0);
     apb_expect(ADDR_CTRL, 0, "CTRL with only unused bits written");
 
+    // CONFIG_COPIED after a write to each register, and not after writes that fail
+    write_and_check_copy(ADDR_CTRL, UPDATE_EN, "CTRL write");
+    write_and_check_copy(ADDR_SEED_A, random32(), "SEED_A write");
+    write_and_check_copy(ADDR_SEED_B, random32(), "SEED_B write");
+    write_and_check_copy(ADDR_CTRL, reg_ctrl, "CTRL written with its own value");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1);
+    apb_write(ADDR_HIT, 32'hFFFF_FFFF, 1);
+    apb_write(unmapped[below(6)], 32'hFFFF_FFFF, 1);
+    apb_read(ADDR_STATUS, value);
+    if (!(value & STATUS_COPIED)) begin
+      fail($sformatf("STATUS %02x, CONFIG_COPIED 0 after writes that failed", value));
+    end
+
+    // a second write at each point of the copy that the first started, then the ports under the copied CTRL
+    for (int gap = 0; gap < 16; gap++) begin
+      apb_write(ADDR_CTRL, random32() & (LOOKUP_EN | UPDATE_EN | PARITY_EN));
+      pclk_cycles(gap);
+      addr = config_regs[below(3)];
+      write_and_check_copy(addr, (addr == ADDR_CTRL) ? random32() & (LOOKUP_EN | UPDATE_EN | PARITY_EN) : random32(),
+                           $sformatf("write to %02x %0d pclk periods after a CTRL write", addr, gap));
+      clk_cycles(8);
+      if (req_ready != reg_ctrl[0] || upd_ready != reg_ctrl[1]) begin
+        fail($sformatf("CTRL %02x copied, req_ready %0d upd_ready %0d", reg_ctrl, req_ready, upd_ready));
+      end
+    end
+    apb_write(ADDR_CTRL, 0);
+
     configure(LOOKUP_EN | UPDATE_EN | PARITY_EN, HASH_W'(random32()), HASH_W'(random32()));
     wait_until_ready();
     install_random(48);
@@ -1166,6 +1196,7 @@
     traffic_done = 0;
     reads_hits = 0;
     reads_misses = 0;
+    wait_copied("before traffic", value);
     fork
       begin
         traffic(200, 90, 10);
@@ -1179,6 +1210,10 @@
           apb_read(ADDR_MISS, value);
           reads_misses += value;
           apb_read(ADDR_REPLAY, value);
+          apb_read(ADDR_STATUS, value);
+          if (!(value & STATUS_COPIED)) begin
+            fail($sformatf("STATUS %02x, CONFIG_COPIED 0 in traffic with no configuration write", value));
+          end
           pclk_cycles(below(8));
         end
       end
@@ -1435,6 +1470,7 @@
       forget_flows();
       read_hits = 0;
       read_misses = 0;
+      check_copy("release of a core reset in traffic");
       wait_core_release();
       wait_drained();
       apb_expect(ADDR_CTRL, ctrl, "CTRL after a core reset");
@@ -1453,6 +1489,7 @@
     end
     apb_expect(ADDR_CTRL, reg_ctrl, "CTRL during a core reset");
     rst_n = 1'b1;
+    check_copy("release of a core reset");
     wait_core_release();
 
     // the reset swept through each cycle of a counter read
@@ -1515,6 +1552,7 @@
         fail($sformatf("req_ready %0d after a core reset %0d cycles into a copy of CTRL %02x", req_ready, offset,
                        ctrl));
       end
+      wait_copied($sformatf("core reset %0d cycles into a copy", offset), value);
       if (ctrl[0] && offset % 8 == 1) begin
         key_t key;
         key = random_key();
@@ -1559,6 +1597,7 @@
       seed_a = reg_seed_a;
       seed_b = reg_seed_b;
       apb_reset_pulse(RESET_NS);
+      check_copy("release of an APB reset in traffic");
       apb_expect(ADDR_CTRL, 0, "CTRL after an APB reset");
       apb_expect(ADDR_SEED_A, 0, "SEED_A after an APB reset");
       apb_expect(ADDR_SEED_B, 0, "SEED_B after an APB reset");
@@ -1699,7 +1738,7 @@
       while (!presetn) begin
         @(negedge pclk);
       end
-      pclk_cycles(SETTLE_PCLK);
+      check_copy($sformatf("APB reset %0d cycles into a copy", offset));
       while (outstanding.size() > 0) begin
         @(negedge clk);
       end
@@ -1758,6 +1797,7 @@
         @(negedge pclk);
       end
       pclk_cycles(2);
+      check_copy("release of both resets");
       apb_expect(ADDR_CTRL, 0, "CTRL after both resets");
       apb_read(ADDR_HIT, value);
       if (value != 0) begin
