@@ -99,6 +99,35 @@ module hlu
     .inject_arm(inject_arm)
   );
 
+  // reset leaves beside the units
+  // The core reset passes one more register, replicated beside each unit, so that no single net carries it
+  // along the band. The control unit takes rst itself, and the port gate closes the ports from the edge at
+  // which rst rises, one edge ahead of the units.
+  logic rst_core_q;
+  logic rst_result_q;
+  logic [NUM_LANES-1:0] rst_lane_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_core_q <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_result_q <= rst;
+  end
+
+  for (genvar i = 0; i < NUM_LANES; i++) begin : gen_lane_reset
+    logic rst_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_q <= rst;
+    end
+
+    assign rst_lane_q[i] = rst_q;
+  end
+
   // request handshake
   logic credit_ok;
   logic batch_ok;
@@ -119,7 +148,7 @@ module hlu
   for (genvar i = 0; i < NUM_LANES; i++) begin : gen_lane
     hlu_lane_front u_lane_front (
       .clk(clk),
-      .rst(rst),
+      .rst(rst_lane_q[i]),
       .scan_en(scan_en),
       .accept(accept),
       .key_in(req_key[KEY_W*i +: KEY_W]),
@@ -151,7 +180,7 @@ module hlu
 
   hlu_lookup_core u_lookup_core (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core_q),
     .scan_en(scan_en),
     .req_accept(accept),
     .fe_valid(fe_valid),
@@ -209,10 +238,19 @@ module hlu
   logic [PAIRS-1:0] feed_inject;
   logic [PAIRS-1:0] feed_parity_en;
 
+  // PARITY_EN passes two registers between the control unit at the west end and the feeds, which span the
+  // die; a bucket read may take either value around a change.
+  logic parity_en_stage_q;
+  logic parity_en_q;
+
+  always_ff @(posedge clk) begin
+    parity_en_stage_q <= parity_en;
+    parity_en_q <= parity_en_stage_q;
+  end
+
   for (genvar p = 0; p < PAIRS; p++) begin : gen_feed
     hlu_pair_feed u_feed (
       .clk(clk),
-      .rst(rst),
       .op_in(bank_op[2*p +: 2]),
       .row_in(bank_row[2*p +: 2]),
       .lanes_in(bank_lanes[2*p +: 2]),
@@ -221,7 +259,7 @@ module hlu
       .write_key_in(wr_key),
       .action_in(wr_action),
       .inject_in(wr_inject),
-      .parity_en_in(parity_en),
+      .parity_en_in(parity_en_q),
       .op_q(feed_op[2*p +: 2]),
       .row_q(feed_row[2*p +: 2]),
       .lanes_q(feed_lanes[2*p +: 2]),
@@ -258,25 +296,17 @@ module hlu
   end
 
   // grant information delayed by the wire stage, to line up with the responses
+  // no reset, since the lookup core's own registers are reset and flush this stage
   logic [NUM_BANKS-1:0][2:0] grant_op_q;
   logic [NUM_BANKS-1:0][NUM_LANES-1:0] grant_lanes_q;
   logic [NUM_LANES-1:0] lane_done_q;
   logic [NUM_LANES-1:0] lane_placeholder_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      grant_op_q <= '0;
-      lane_done_q <= '0;
-      lane_placeholder_q <= '0;
-    end else begin
-      grant_op_q <= bank_op;
-      lane_done_q <= lane_done;
-      lane_placeholder_q <= lane_placeholder;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    grant_op_q <= bank_op;
     grant_lanes_q <= bank_lanes;
+    lane_done_q <= lane_done;
+    lane_placeholder_q <= lane_placeholder;
   end
 
   // result path
@@ -290,7 +320,7 @@ module hlu
 
   hlu_result_path u_result_path (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_result_q),
     .scan_en(scan_en),
     .req_accept(accept),
     .req_tag(req_tag),
@@ -331,8 +361,8 @@ module hlu
   assign res_tag = result_tag & {(NUM_LANES*TAG_W){port_open}};
 
   // scan chains
-  // Chains 0 to 7 run through the band and chain 16 through the pclk domain, stitched by the flow.
-  // Chains 8 to 15 are the partitions' own.
+  // The band's chains come first and the pclk chain last, stitched by the flow. The partitions' own
+  // chains lie between them.
   assign scan_out[BAND_CHAINS-1:0] = '0;
   assign scan_out[BAND_CHAINS+NUM_BANKS-1:BAND_CHAINS] = bank_scan_out;
   assign scan_out[SCAN_CHAINS-1] = 1'b0;

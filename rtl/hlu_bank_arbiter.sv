@@ -89,21 +89,28 @@ module hlu_bank_arbiter
   end
 
   // grant register at E3
+  // Only the operation is reset. Row and lanes matter only with an operation that uses them, and they
+  // take the sweep row and no lanes while the sweep is held on during reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       op_q <= OP_IDLE;
-      row_q <= '0;
-      lanes_q <= '0;
     end else if (sweep) begin
       op_q <= OP_SWEEP;
+    end else if (reserved) begin
+      op_q <= update_op;
+    end else begin
+      op_q <= grant ? OP_LOOKUP : OP_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep) begin
       row_q <= sweep_row;
       lanes_q <= '0;
     end else if (reserved) begin
-      op_q <= update_op;
       row_q <= update_row;
       lanes_q <= '0;
     end else begin
-      op_q <= grant ? OP_LOOKUP : OP_IDLE;
       row_q <= winner_row;
       lanes_q <= served;
     end

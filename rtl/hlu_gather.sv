@@ -76,10 +76,10 @@ module hlu_gather
     end
 
     // zeros whenever res_valid is low
+    // No reset term: the gate is open during reset, and from the second reset edge neither the skid nor
+    // a pop is valid, so the register loads zeros.
     always_ff @(posedge output_clk) begin
-      if (rst) begin
-        output_q <= '0;
-      end else if (skid_valid) begin
+      if (skid_valid) begin
         output_q <= skid_q;
       end else if (pop) begin
         output_q <= incoming;

@@ -1,70 +1,34 @@
 module hlu_lane_assemble
   import hlu_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               rst,
-  input  logic                               scan_en,
-  input  logic [NUM_BANKS-1:0]               served,
-  input  logic [NUM_BANKS-1:0]               bank_hit,
-  input  logic [NUM_BANKS-1:0][WAY_W-1:0]    bank_way,
-  input  logic [NUM_BANKS-1:0][ROW_BITS-1:0] bank_value,
-  input  logic                               done,
-  input  logic                               placeholder,
-  output logic                               push,
-  output logic                               result_hit,
-  output logic                               result_bucket,
-  output logic [WAY_W-1:0]                   result_way,
-  output logic [ACTION_W-1:0]                result_action,
-  output logic                               lookup_hit,
-  output logic                               lookup_miss
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+  input  logic [1:0]                 bucket_served,
+  input  logic [1:0]                 bucket_found,
+  input  logic [1:0][WAY_W-1:0]      bucket_way,
+  input  logic [1:0][ACTION_W-1:0]   bucket_action,
+  input  logic                       done,
+  input  logic                       placeholder,
+  output logic                       push,
+  output logic                       result_hit,
+  output logic                       result_bucket,
+  output logic [WAY_W-1:0]           result_way,
+  output logic [ACTION_W-1:0]        result_action,
+  output logic                       lookup_hit,
+  output logic                       lookup_miss
 );
 
-  // bucket a from the lower half of the banks, bucket b from the upper half
-  logic [NUM_BANKS-1:0] found;
-  logic [1:0]           bucket_served;
-  logic [1:0]           bucket_found;
-
-  assign found = served & bank_hit;
-
-  always_comb begin
-    for (int bucket = 0; bucket < 2; bucket++) begin
-      bucket_served[bucket] = |served[bucket*HALF_BANKS +: HALF_BANKS];
-      bucket_found[bucket] = |found[bucket*HALF_BANKS +: HALF_BANKS];
-    end
-  end
-
-  // one select per bank and way, a hit in bucket a masks bucket b
-  localparam int WORDS = NUM_BANKS * NUM_WAYS;
-
-  logic [NUM_BANKS-1:0]             winner;
-  logic [WORDS-1:0]                 select;
-  logic [WORDS-1:0][ACTION_W-1:0]   word;
-  logic                             current_hit;
-  logic                             current_bucket;
-  logic [WAY_W-1:0]                 current_way;
-  logic [ACTION_W-1:0]              current_action;
-
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    assign winner[bank] = found[bank] & (bank < HALF_BANKS || !bucket_found[0]);
-    for (genvar way = 0; way < NUM_WAYS; way++) begin : g_way
-      assign select[bank*NUM_WAYS+way] = winner[bank] && bank_way[bank] == WAY_W'(way);
-      assign word[bank*NUM_WAYS+way] = bank_value[bank][way*ACTION_W +: ACTION_W];
-    end
-  end
-
-  always_comb begin
-    current_way = '0;
-    current_action = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      current_way |= {WAY_W{winner[bank]}} & bank_way[bank];
-    end
-    for (int index = 0; index < WORDS; index++) begin
-      current_action |= {ACTION_W{select[index]}} & word[index];
-    end
-  end
+  // a hit in bucket a masks bucket b
+  logic                current_hit;
+  logic                current_bucket;
+  logic [WAY_W-1:0]    current_way;
+  logic [ACTION_W-1:0] current_action;
 
   assign current_hit = bucket_found[0] | bucket_found[1];
   assign current_bucket = ~bucket_found[0] & bucket_found[1];
+  assign current_way = bucket_found[0] ? bucket_way[0] : bucket_way[1];
+  assign current_action = bucket_found[0] ? bucket_action[0] : bucket_action[1];
 
   // first half of a replayed lookup, kept until its other half arrives
   logic                partial_clk;

@@ -3,7 +3,6 @@ module hlu_pair_feed
   import hlu_pkg::*;
 (
   input  logic clk,
-  input  logic rst,
   input  logic [1:0][2:0] op_in,
   input  logic [1:0][ROW_W-1:0] row_in,
   input  logic [1:0][NUM_LANES-1:0] lanes_in,
@@ -24,17 +23,11 @@ module hlu_pair_feed
   output logic parity_en_q
 );
 
-  // operations
+  // grants, keys and write bus
+  // No reset: the grant operations arrive reset to idle, so the stage is idle from the second edge of the
+  // core reset, and the partitions are in reset meanwhile.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op_q <= '0;
-    end else begin
-      op_q <= op_in;
-    end
-  end
-
-  // row, lanes, keys and write bus
-  always_ff @(posedge clk) begin
+    op_q <= op_in;
     row_q <= row_in;
     lanes_q <= lanes_in;
     key_q <= key_in;

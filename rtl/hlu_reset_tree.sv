@@ -44,14 +44,17 @@ module hlu_reset_tree
 
   assign port_open = port_open_q;
 
-  // one register for each partition
-  // The keep attribute stops synthesis from merging them, so that each can be placed beside its partition.
+  // two registers for each partition
+  // The far partitions lie up to 800 um from the control unit, so each partition's reset passes two registers,
+  // one of which can sit halfway. The keep attribute stops synthesis from merging them across partitions.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_reset
+    logic bank_stage_q;
     logic bank_rst_n_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      bank_rst_n_q <= ~core_stage_q;
+      bank_stage_q <= ~core_stage_q;
+      bank_rst_n_q <= bank_stage_q;
     end
 
     assign bank_rst_n[b] = bank_rst_n_q;

@@ -39,34 +39,56 @@ module hlu_result_path
     return width;
   endfunction
 
-  // e6 response registers
-  logic [NUM_BANKS-1:0][NUM_LANES-1:0]       served_e6;
-  logic [NUM_BANKS-1:0][NUM_LANES-1:0]       hit_e6;
-  logic [NUM_BANKS-1:0][NUM_LANES*WAY_W-1:0] way_e6;
-  logic [NUM_BANKS-1:0][ROW_BITS-1:0]        value_e6;
-  logic [NUM_LANES-1:0]                      done_e6;
-  logic [NUM_LANES-1:0]                      placeholder_e6;
+  // e6 response registers of each half, with each lane's bucket result
+  logic [1:0][NUM_LANES-1:0]               bucket_served;
+  logic [1:0][NUM_LANES-1:0]               bucket_found;
+  logic [1:0][NUM_LANES-1:0][WAY_W-1:0]    bucket_way;
+  logic [1:0][NUM_LANES-1:0][ACTION_W-1:0] bucket_action;
+  logic [1:0][4:0]                         bucket_parity;
 
-  hlu_resp_regs u_resp_regs (
-    .clk                (clk),
-    .rst                (rst),
-    .scan_en            (scan_en),
-    .bank_op            (bank_op),
-    .bank_lanes         (bank_lanes),
-    .lane_done          (lane_done),
-    .lane_placeholder   (lane_placeholder),
-    .resp_hit           (resp_hit),
-    .resp_way           (resp_way),
-    .resp_value         (resp_value),
-    .resp_parity_errors (resp_parity_errors),
-    .served_e6          (served_e6),
-    .hit_e6             (hit_e6),
-    .way_e6             (way_e6),
-    .value_e6           (value_e6),
-    .done_e6            (done_e6),
-    .placeholder_e6     (placeholder_e6),
-    .ev_parity          (ev_parity)
-  );
+  for (genvar bucket = 0; bucket < 2; bucket++) begin : g_bucket
+    hlu_resp_regs u_resp_regs (
+      .clk                (clk),
+      .rst                (rst),
+      .scan_en            (scan_en),
+      .bank_op            (bank_op[bucket*HALF_BANKS +: HALF_BANKS]),
+      .bank_lanes         (bank_lanes[bucket*HALF_BANKS +: HALF_BANKS]),
+      .resp_hit           (resp_hit[bucket*HALF_BANKS +: HALF_BANKS]),
+      .resp_way           (resp_way[bucket*HALF_BANKS +: HALF_BANKS]),
+      .resp_value         (resp_value[bucket*HALF_BANKS +: HALF_BANKS]),
+      .resp_parity_errors (resp_parity_errors[bucket*HALF_BANKS +: HALF_BANKS]),
+      .served             (bucket_served[bucket]),
+      .found              (bucket_found[bucket]),
+      .way                (bucket_way[bucket]),
+      .action             (bucket_action[bucket]),
+      .parity_sum         (bucket_parity[bucket])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_parity <= '0;
+    end else begin
+      ev_parity <= 6'(bucket_parity[0]) + 6'(bucket_parity[1]);
+    end
+  end
+
+  // lane completion, e3 to e6, flushed by the core reset like the grant information
+  logic [NUM_LANES-1:0] done_e4;
+  logic [NUM_LANES-1:0] done_e5;
+  logic [NUM_LANES-1:0] done_e6;
+  logic [NUM_LANES-1:0] placeholder_e4;
+  logic [NUM_LANES-1:0] placeholder_e5;
+  logic [NUM_LANES-1:0] placeholder_e6;
+
+  always_ff @(posedge clk) begin
+    done_e4 <= lane_done;
+    done_e5 <= done_e4;
+    done_e6 <= done_e5;
+    placeholder_e4 <= lane_placeholder;
+    placeholder_e5 <= placeholder_e4;
+    placeholder_e6 <= placeholder_e5;
+  end
 
   // e7 lane assembly and result fifos
   logic                          pop;
@@ -79,29 +101,20 @@ module hlu_result_path
   logic [NUM_LANES*ACTION_W-1:0] head_action;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    logic [NUM_BANKS-1:0]            lane_served;
-    logic [NUM_BANKS-1:0]            lane_hit;
-    logic [NUM_BANKS-1:0][WAY_W-1:0] lane_way;
     logic                            push;
     logic                            result_hit;
     logic                            result_bucket;
     logic [WAY_W-1:0]                result_way;
     logic [ACTION_W-1:0]             result_action;
 
-    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-      assign lane_served[bank] = served_e6[bank][lane];
-      assign lane_hit[bank] = hit_e6[bank][lane];
-      assign lane_way[bank] = way_e6[bank][lane*WAY_W +: WAY_W];
-    end
-
     hlu_lane_assemble u_assemble (
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),
-      .served        (lane_served),
-      .bank_hit      (lane_hit),
-      .bank_way      (lane_way),
-      .bank_value    (value_e6),
+      .bucket_served ({bucket_served[1][lane], bucket_served[0][lane]}),
+      .bucket_found  ({bucket_found[1][lane], bucket_found[0][lane]}),
+      .bucket_way    ({bucket_way[1][lane], bucket_way[0][lane]}),
+      .bucket_action ({bucket_action[1][lane], bucket_action[0][lane]}),
       .done          (done_e6[lane]),
       .placeholder   (placeholder_e6[lane]),
       .push          (push),
