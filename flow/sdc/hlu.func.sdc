@@ -33,6 +33,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is static in this mode and sign-off holds it, so the flow does not time the setup of its
   # tree to every scan flop against the core clock; its hold checks stay
   set_false_path -setup -from [get_ports scan_en]
+
+  # the arbitration loop keeps 190 ps for the B0 priority flag, so the flow repairs it to 810 ps; it runs
+  # from the slot, pointer and reservation registers to every register that the pick and merge reach
+  set loop_starts [get_cells {u_lookup_core/g_lane*.u_queue/pending_* u_lookup_core/g_lane*.u_queue/row_*
+    u_lookup_core/g_lane*.u_queue/select_* u_lookup_core/g_lane*.u_queue/slot_lane_valid*
+    u_lookup_core/g_lane*.u_queue/head* u_lookup_core/g_lane*.u_queue/count* u_lookup_core/g_lane*.u_queue/credits*
+    u_lookup_core/g_bank*.u_arbiter/mask* u_lookup_core/u_update/reserved* u_lookup_core/u_update/bank_open*}]
+  set loop_ends [concat $loop_starts [get_cells {u_lookup_core/g_bank*.u_arbiter/op_q* u_lookup_core/g_bank*.u_arbiter/row_q*
+    u_lookup_core/g_bank*.u_arbiter/lanes_q* u_lookup_core/credit_ok* u_lookup_core/core_idle* u_lookup_core/lane_done*
+    u_lookup_core/lane_placeholder* u_lookup_core/lost_*}]]
+  set_max_delay 810 -from $loop_starts -to $loop_ends
 }
 
 # ports by interface
@@ -45,12 +56,14 @@ set update_outputs [get_ports upd_ready]
 set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
 set core_control_inputs [concat [get_ports {rst_n scan_en scan_mode}] $core_scan_inputs]
-set apb_scan_inputs [get_ports {scan_in[16]}]
-set apb_scan_outputs [get_ports {scan_out[16]}]
+set apb_scan_inputs [get_ports {scan_in[22]}]
+set apb_scan_outputs [get_ports {scan_out[22]}]
 
 # drivers and loads outside the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -93,6 +106,11 @@ set_output_delay {*}$apb -min 0 [concat $apb_outputs $apb_scan_outputs]
 # a partition's scan_in reaches only the scan input of its first flop, which takes it while scan_en is
 # high; the partition's timing view cannot see that, so its setup is not timed in functional mode
 set_false_path -setup -to [get_pins {gen_bank*/scan_in}]
+
+# a partition's scan_out is read only by the tester while the chains shift, which the shift mode times at its
+# 10 ns period; in this mode it carries no function, and from the east partitions it crosses the die to the
+# west edge, so its setup to the port is not timed here
+set_false_path -setup -through [get_pins {gen_bank*/scan_out}]
 
 # every crossing between clk and pclk is a two-flop synchroniser or a handshake whose data stays
 # stable for at least two receiving cycles, so its path is bounded by one core period instead of timed
