@@ -866,6 +866,29 @@ hold at FF in flat timing. SRAM clock pins hang on the partition's register tree
 port registers are placed on leaves near the mean arrival, because the port budgets
 count from it. ``pclk`` enters on the west edge and serves only the west end.
 
+The partitions' clock pins are held off the clock net while the band's register tree is
+built, so that the builder makes no macro tree for them. The trunk then runs from a root
+buffer under the ``clk`` pin to the band's south side and along it, with one buffer over
+each partition's clock pin and a tap from it into the pin. At SS the partition's
+insertion delay (about 354 ps in its routed view) is longer than the band's own tree, so
+the root of the register tree is delayed by a buffer chain until no partition's
+registers would be late, and each tap is then padded until its pin arrival plus the
+insertion delay meets the band registers' mean arrival.
+
+.. list-table:: Clock arrival after the tree, placement parasitics
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+   * - Band, mean
+     - 579.5
+     - 361.8
+   * - Partitions, pin arrival plus view insertion delay
+     - 581.4 to 610.4
+     - 358.1 to 369.8
+
 Partition port budgets
 ======================
 

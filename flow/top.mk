@@ -14,7 +14,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-image
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-route top-final top-image
 
 top-views:
 	@for view in hlu_bank.lef hlu_bank_slow.lib hlu_bank_fast.lib; do \
@@ -33,6 +33,21 @@ top-floorplan: top-views
 top-place: top-views
 	$(TOP_ORFS) floorplan
 	$(TOP_ORFS) do-place
+
+top-cts: top-views
+	$(TOP_ORFS) place
+	$(TOP_ORFS) do-cts
+
+# global and detailed route
+top-route: top-views
+	$(TOP_ORFS) cts
+	$(TOP_ORFS) do-route
+
+# fill, extraction, final report and GDS
+top-final: top-views
+	$(TOP_ORFS) route
+	$(TOP_ORFS) do-final
+	$(TOP_ORFS) do-gds
 
 top-image:
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen HLU_TOP_ODB=$(TOP_RESULTS)/3_place.odb \

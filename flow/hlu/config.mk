@@ -4,7 +4,7 @@ export PLATFORM = asap7
 
 HLU_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 HLU_FLOW := $(HLU_HOME)/flow
-HLU_BANK_VIEWS ?= $(HLU_HOME)/build/hlu_bank/views
+export HLU_BANK_VIEWS ?= $(HLU_HOME)/build/hlu_bank/views
 
 # synthesis: the partition is a black box resolved by its Liberty view, so its own module and the
 # SRAM wrapper inside it stay out
@@ -46,10 +46,34 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.40
+# global placement is not timing driven: its repair stopped in the rebuffering of the res_ready port buffer
+# (RSZ-2008, wire step options empty), kept or virtual alike; the regions place the timing-critical logic,
+# and the design is repaired after legalisation
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HLU_FLOW)/scripts/top_scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/top_regions_release.tcl
 export POST_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/top_place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree: the band's register tree by the builder, the partitions' trunk by the hooks, and repair
+# with the tree in place, since the port budgets follow it
+export PRE_CTS_TCL = $(HLU_FLOW)/scripts/top_pre_cts.tcl
+export POST_CTS_TCL = $(HLU_FLOW)/scripts/top_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# leaf clusters of at most 20 registers within 50 um, and clock gates in groups of 8 within 50 um: with the
+# builder's own clustering a leaf net ran 180 ps to the control unit's registers at the west end, and gates
+# were grouped across 425 um, which clocked those registers 270 ps after the band's mean
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 50
+
+# constraints for the hooks, since the flow drops SDC_FILE after synthesis
+export HLU_TOP_SDC = $(SDC_FILE)
+
+# global route: layer capacities set here, where the placer does not see them
+export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_layers.tcl
+
+# final: the partition's own GDS is merged into the top's
+export ADDITIONAL_GDS = $(HLU_HOME)/build/hlu_bank/results/asap7/hlu_bank/base/6_final.gds
 
 # final report: M8 and M9 carry the grid
 export PRE_FINAL_REPORT_TCL = $(HLU_FLOW)/scripts/top_layer_rc.tcl
