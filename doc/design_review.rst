@@ -55,10 +55,12 @@ come from a second review of the revised plan. Bench runs are named by their
        or ends a chain on a first stage, and the crossings check fails after layout.
      - medium
      - Each synchroniser is a fixed segment, first stage then second, never at the end
-       of a chain.
-     - CI floorplan and scan check (``scripts/check_floorplan.tcl``), which fails a
-       chain that ends on a first stage. planned: crossings check of the first full
-       sign-off run.
+       of a chain. The partition has no synchroniser, and its stitching stops with an
+       error should one appear.
+     - CI scan check (``scripts/check_floorplan.tcl``) on the partition, and the same
+       check on the top's placed database (``make top-floorplan-check``). It fails a
+       first stage that is not followed at once by its second stage or that ends a
+       chain. planned: crossings check of the first full sign-off run.
    * - DR-5
      - The valid bit is not covered by parity. A cleared row keeps its key and good
        byte parity, so one upset of the valid bit gives a silent hit with a stale
@@ -66,10 +68,11 @@ come from a second review of the revised plan. Bench runs are named by their
      - medium
      - Bit 127 holds the complement of the valid bit, and a broken pair counts as bad
        parity. PARITY_INJECT lets the bench store bad parity through the ports.
-     - ``+test=parity`` (injected byte-parity errors, with the miss, PARITY_COUNT and
-       good duplicates checked). planned: formal check on ``hlu_way_match`` that a row
-       with a broken valid pair never matches while PARITY_EN is set, since the pair
-       cannot be broken through the ports.
+     - ``+test=parity`` (injected byte-parity errors in every way of every bank, read
+       by all lanes, with the miss, PARITY_COUNT and good duplicates checked). A
+       mutant of the valid-pair check survives the bench, because the pair cannot be
+       broken through the ports. planned: formal check on ``hlu_way_match`` that a row
+       with a broken valid pair never matches while PARITY_EN is set.
    * - DR-6
      - A lookup reads bucket B before a move's write and bucket A after the move's
        clear, so a flow present throughout misses in both.
@@ -106,26 +109,30 @@ come from a second review of the revised plan. Bench runs are named by their
      - Pairwise row equality beside the pick, a head pointer in the queue and SLVT
        allowed on the loop bring it to about 13 levels (about 790 ps). The reserve
        for ECO 1 is set by R2-1.
-     - Unplaced loop timing at SS, 390 ps of slack. planned: placed timing of the
-       loop.
+     - Unplaced loop timing at SS, 390 ps of slack. Run top-p6: +192.6 ps row to row,
+       +299.6 ps pending to pending and +202.5 ps to the credit flag at SS on
+       global-route parasitics.
    * - DR-10
      - Flat synthesis merges each table-ID compare into its 112-input AND tree, so
        ECO 2 must force 256 XNOR outputs, about 296 cells, against a limit of 300.
      - medium
      - Each lane-and-way table-ID equality is its own 8-bit term in a kept module,
        joined to the tuple match by a final AND.
-     - planned: trial synthesis of the ECO 2 patch on the A0 netlist, counting the
-       added cells.
+     - Trial synthesis of the ECO 2 patch against A0 (``make eco-trial``, run
+       eco-trial): 56 cells added, three for each lane's wildcard in ``hlu_bank`` and
+       one in each of the 32 ``hlu_tid_match``.
    * - DR-11
      - The top's units add up to about 10,500 flops and 36,000 to 40,000 cells, about
        twice its estimate, and nine chains of 2,000 flops cannot hold the unit's
        flops.
      - medium
-     - The top's size is derived from its units. Scan uses 17 chains (eight in the
-       band, one a partition, one on ``pclk``). The result FIFO depth is trimmed if the
+     - The top's size is derived from its units. Scan uses 23 chains of at most 1,300
+       flops (14 in the band, one a partition, one on ``pclk``), counted from the
+       flops of the first placements. The result FIFO depth is trimmed if the
        throughput model allows.
-     - Cell counts of the first syntheses, in the runs record. CI floorplan and scan
-       check (chain count and lengths).
+     - Cell counts of the first syntheses, in the runs record. CI scan check (chain
+       count, lengths, clock domains) and the shift simulation of every chain
+       (``make scan-flush-bank``, ``make scan-flush-top``).
    * - DR-12
      - At 6 banks the 8-bank partition outline gives a die of 1.9:1, and reaching
        2.5:1 needs 51 um channels or 34% utilization.
@@ -143,8 +150,16 @@ come from a second review of the revised plan. Bench runs are named by their
      - The A0 loop must keep at least 190 ps of slack at SS. Before the RTL freeze,
        the ECO 1 logic is applied to a trial copy of the placed A0 database and
        timed.
-     - planned: flow run of ECO 1 on a copy of the placed A0 database, timed at SS.
-       planned: placed timing of the A0 loop against 190 ps.
+     - Run eco-trial (``make eco1-place-trial``): ECO 1 spliced into a copy of the
+       placed top of run top-p3 and timed at SS with placement parasitics. The A0 loop
+       has 90.2 ps row to row and 55.2 ps over all its registers, short of 190 ps. B0
+       reads −50.6 ps, and +3.6 ps after one setup repair that resizes nine cells.
+       The splice replaces the arbiters' logic whole (2,711 cells), because no A0 net
+       carries the pick's input alone. Placement top-p6 then gave the A0 loop +192.6 ps
+       row to row and +299.6 ps pending to pending on global-route parasitics. Open
+       before the RTL freeze: a kept module boundary at the pick's input, as
+       ``hlu_tid_match`` gives ECO 2, so that ECO 1 stays a patch of about 200 cells,
+       and the trial repeated on the routed database.
    * - R2-2
      - To make room for K2, the slow path writes K1 into its bucket B and then writes
        K2 over K1's way in bucket A, with no clear. A lookup of K1 whose B half was
