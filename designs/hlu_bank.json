@@ -44,6 +44,7 @@
       "rtl/hlu_lane_queue.sv",
       "rtl/hlu_lookup_core.sv",
       "rtl/hlu_pair_feed.sv",
+      "rtl/hlu_reset_seen.sv",
       "rtl/hlu_reset_tree.sv",
       "rtl/hlu_resp_regs.sv",
       "rtl/hlu_result_fifo.sv",

@@ -96,9 +96,18 @@ module hlu_gather
 
   assign result_bits = {res_lane_valid, res_hit, res_bucket, res_way, res_action, res_tag};
 
-  held_while_stalled : assert property (@(posedge clk) disable iff (rst)
+  // checks
+  logic reset_seen;
+
+  hlu_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
+  held_while_stalled : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !$past(res_valid && !res_ready) || (res_valid && result_bits == $past(result_bits)));
-  zero_while_idle : assert property (@(posedge clk) disable iff (rst)
+  zero_while_idle : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     res_valid || result_bits == '0);
 
 endmodule

@@ -78,9 +78,18 @@ module hlu_result_fifo
 
   assign {head_hit, head_bucket, head_way, head_action} = entry[read_pointer];
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  // checks
+  logic reset_seen;
+
+  hlu_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(push && !pop && level == LEVEL_W'(RESULT_DEPTH)));
-  no_underflow : assert property (@(posedge clk) disable iff (rst)
+  no_underflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(pop && !nonempty));
 
 endmodule

@@ -210,7 +210,16 @@ module hlu_result_path
     end
   end
 
-  no_over_commit : assert property (@(posedge clk) disable iff (rst)
+  // checks
+  logic reset_seen;
+
+  hlu_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
+  no_over_commit : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(batch_in && !batch_out && in_flight == FLIGHT_W'(RESULT_DEPTH)));
 
   // hit and miss events, lane flags at e7 and counts at e8
