@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BANK_WORK := $(HLU_ROOT)/build/hlu_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/hlu_bank/base
 BANK_VIEWS := $(BANK_WORK)/views
+BANK_VIEWS_NEW := $(BANK_WORK)/views.new
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here
 # SDFH stays free so that repair can size the scan flops, and RVT serves only as the ports' driving cell
@@ -15,7 +16,8 @@ BANK_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-abstract bank-image bank-ci-place
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-abstract bank-image \
+	bank-image-routed bank-ci-place
 
 # each stage runs afresh from the saved database of the one before
 bank-synth:
@@ -34,19 +36,61 @@ bank-cts:
 	$(BANK_ORFS) place
 	$(BANK_ORFS) do-cts
 
-# placed views for the top, one session a corner
+bank-route:
+	$(BANK_ORFS) cts
+	$(BANK_ORFS) do-route
+
+# fill, extraction, final report and GDS
+bank-final:
+	$(BANK_ORFS) route
+	$(BANK_ORFS) do-final
+	$(BANK_ORFS) do-gds
+
+# routed views for the top, one session a corner, from the final database and its parasitics, with the flow's
+# constraints less their driving cells, which write_timing_model would count into every arc; they are written
+# and checked aside, then moved in together
+bank-views:
+	$(BANK_ORFS) finish
+	grep -v '^set_driving_cell' $(BANK_RESULTS)/6_final.sdc > $(BANK_RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(BANK_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(BANK_RESULTS)/6_views.spef
+	rm -rf $(BANK_VIEWS_NEW)
+	mkdir -p $(BANK_VIEWS_NEW)
+	for corner in slow fast typical; do \
+		$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
+		mv $(BANK_RESULTS)/hlu_bank_$$corner.lib $(BANK_VIEWS_NEW)/ || exit 1; \
+	done
+	mv $(BANK_RESULTS)/hlu_bank.lef $(BANK_VIEWS_NEW)/
+	HLU_BANK_VIEWS_NEW=$(BANK_VIEWS_NEW) $(BANK_ORFS) run RUN_SCRIPT=$(HLU_ROOT)/flow/scripts/hlu_bank_views_check.tcl \
+		RUN_LOG_NAME_STEM=views_check
+	mkdir -p $(BANK_VIEWS)
+	mv $(BANK_VIEWS_NEW)/* $(BANK_VIEWS)/
+	echo 6_final > $(BANK_VIEWS)/source
+	rmdir $(BANK_VIEWS_NEW)
+
+# placed views for the top, one session a corner; routed views that are newer than the placement stay
 bank-abstract:
 	$(BANK_ORFS) place
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
-	mkdir -p $(BANK_VIEWS)
-	cp $(BANK_RESULTS)/hlu_bank.lef $(BANK_RESULTS)/hlu_bank_slow.lib $(BANK_RESULTS)/hlu_bank_fast.lib \
-		$(BANK_RESULTS)/hlu_bank_typical.lib $(BANK_VIEWS)/
+	if grep -qs 6_final $(BANK_VIEWS)/source && test $(BANK_VIEWS)/source -nt $(BANK_RESULTS)/3_place.odb; then \
+		echo "keeping the routed views in $(BANK_VIEWS)"; \
+	else \
+		mkdir -p $(BANK_VIEWS) && \
+		cp $(BANK_RESULTS)/hlu_bank.lef $(BANK_RESULTS)/hlu_bank_slow.lib $(BANK_RESULTS)/hlu_bank_fast.lib \
+			$(BANK_RESULTS)/hlu_bank_typical.lib $(BANK_VIEWS)/ && \
+		echo 3_place > $(BANK_VIEWS)/source; \
+	fi
 
 bank-image:
 	$(BANK_ORFS) place
 	QT_QPA_PLATFORM=offscreen HLU_BANK_ODB=$(BANK_RESULTS)/3_place.odb HLU_BANK_IMAGE=$(BANK_WORK)/hlu_bank_placed.png \
+		openroad -no_init -threads 6 -exit $(HLU_ROOT)/flow/scripts/hlu_bank_image.tcl
+
+bank-image-routed:
+	$(BANK_ORFS) finish
+	QT_QPA_PLATFORM=offscreen HLU_BANK_ODB=$(BANK_RESULTS)/6_final.odb HLU_BANK_IMAGE=$(BANK_WORK)/hlu_bank_routed.png \
 		openroad -no_init -threads 6 -exit $(HLU_ROOT)/flow/scripts/hlu_bank_image.tcl
 
 # CI: through global placement, then the constraint, macro and supply checks

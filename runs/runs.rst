@@ -4,8 +4,10 @@ Runs
 
 Every run that decided something, in order. Setup figures are at SS (0.63 V, 100 C) in
 the functional mode with 5% OCV and 30 ps uncertainty; hold is at FF with 8 ps. Placed
-figures are the flow's own reports with ideal clocks, before hold repair. Overflow is
-from global routing, where it was run. DRC counts come only from detailed routing.
+figures are the flow's own reports with ideal clocks, before hold repair. From top-p4 on,
+the figures are read with the sign-off constraints on the parasitics of a global route of
+the placed database, and hold there is read at SS with ideal clocks. Overflow is from
+global routing, where it was run. DRC counts come only from detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +66,93 @@ from global routing, where it was run. DRC counts come only from detailed routin
      - 237 (estimate, not converged)
      - not run
      - 11,841
+   * - `top-p4 <top-p4.rst>`_
+     - hlu
+     - placement, global-route estimate of 3 iterations
+     - -336.6
+     - -141,127
+     - -7.7 (slow corner, ideal clock)
+     - 1,504 (not converged)
+     - not run
+     - 11,181
+   * - `top-p5 <top-p5.rst>`_
+     - hlu
+     - placement, global-route estimate of 3 iterations
+     - -435.3
+     - -1,848
+     - +12.3 (slow corner, ideal clock)
+     - 3,178 (not converged)
+     - not run
+     - 12,475
+   * - `top-p6 <top-p6.rst>`_
+     - hlu
+     - placement, global route converged
+     - -43.2
+     - -122.3
+     - +12.2 (slow corner, ideal clock)
+     - 0
+     - not run
+     - 12,540
+   * - `top-c1 <top-c1.rst>`_
+     - hlu
+     - clock tree (stopped: hold repair did not converge)
+     - not read
+     - not read
+     - -113.6 (placement parasitics, during repair)
+     - not run
+     - not run
+     - not read
+   * - `bank-r1 <bank-r1.rst>`_
+     - hlu_bank
+     - routed (flow extraction)
+     - -12.69
+     - -251.8
+     - +2.12
+     - 0
+     - 0
+     - 2,356
+   * - `bank-r2 <bank-r2.rst>`_
+     - hlu_bank
+     - routed (flow extraction)
+     - -1.95
+     - -4.84
+     - +5.49
+     - 0
+     - 0
+     - 2,359
+   * - `bank-r3 <bank-r3.rst>`_
+     - hlu_bank
+     - routed (sign-off timing)
+     - -4.1
+     - -6.4
+     - +3.5
+     - 0
+     - 0
+     - 2,372 (global route)
+   * - `bank-r4 <bank-r4.rst>`_
+     - hlu_bank
+     - routed, GDS, views (sign-off timing, layout, logic, decks)
+     - +0.05
+     - 0
+     - -0.83
+     - 0
+     - 0, sign-off DRC clean
+     - 2,363
+   * - `bank-r5 <bank-r5.rst>`_
+     - hlu_bank
+     - routed (sign-off timing)
+     - +5.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 2,363
+   * - `bank-r6 <bank-r5.rst>`_
+     - hlu_bank
+     - routed, GDS, views, full sign-off
+     - +4.29
+     - 0
+     - +0.25
+     - 0
+     - 0, sign-off DRC clean
+     - 2,367

@@ -59,8 +59,12 @@ export PRE_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/hlu_bank_place_repair.tcl
 export PRE_CTS_TCL = $(HLU_FLOW)/scripts/hlu_bank_pre_cts.tcl
 export POST_CTS_TCL = $(HLU_FLOW)/scripts/hlu_bank_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# hold in a block reads 4 to 6 ps worse in flat timing than alone
+# hold in a block reads 4 to 6 ps worse in flat timing than alone, and after routing, extraction read up to
+# 5 ps less hold and 3 ps less setup than the global-route estimate
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+# extraction read up to 14% more slew than the global-route estimate on long scan and input nets
+export SLEW_MARGIN = 15
 
 # constraints for the hooks, since the flow drops SDC_FILE after synthesis
 export HLU_BANK_SDC = $(SDC_FILE)
