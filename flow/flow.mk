@@ -10,6 +10,10 @@ BANK_VIEWS_NEW := $(BANK_WORK)/views.new
 # SDFH stays free so that repair can size the scan flops, and RVT serves only as the ports' driving cell
 BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
+# the flow's make goes by dates; these re-date unchanged stages by content and note each stage's inputs after a run
+BANK_REFRESH := $(HLU_ROOT)/scripts/stage_dates.sh refresh hlu_bank
+BANK_RECORD := $(HLU_ROOT)/scripts/stage_dates.sh record hlu_bank
+
 BANK_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(HLU_ROOT)/flow/hlu_bank/config.mk \
 	WORK_HOME=$(BANK_WORK) \
@@ -23,33 +27,45 @@ BANK_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 bank-synth:
 	$(BANK_ORFS) clean_synth
 	$(BANK_ORFS) synth
+	$(BANK_RECORD)
 
 bank-floorplan:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) synth
 	$(BANK_ORFS) do-floorplan
+	$(BANK_RECORD)
 
 bank-place:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) floorplan
 	$(BANK_ORFS) do-place
+	$(BANK_RECORD)
 
 bank-cts:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) place
 	$(BANK_ORFS) do-cts
+	$(BANK_RECORD)
 
 bank-route:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) cts
 	$(BANK_ORFS) do-route
+	$(BANK_RECORD)
 
 # fill, extraction, final report and GDS
 bank-final:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) route
 	$(BANK_ORFS) do-final
 	$(BANK_ORFS) do-gds
+	$(BANK_RECORD)
 
 # routed views for the top, one session a corner, from the final database and its parasitics, with the flow's
 # constraints less their driving cells, which write_timing_model would count into every arc; they are written
 # and checked aside, then moved in together
 bank-views:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) finish
 	grep -v '^set_driving_cell' $(BANK_RESULTS)/6_final.sdc > $(BANK_RESULTS)/6_views.sdc
 	ln -sf 6_final.odb $(BANK_RESULTS)/6_views.odb
@@ -70,6 +86,7 @@ bank-views:
 
 # placed views for the top, one session a corner; routed views that are newer than the placement stay
 bank-abstract:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) place
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
@@ -84,11 +101,13 @@ bank-abstract:
 	fi
 
 bank-image:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) place
 	QT_QPA_PLATFORM=offscreen HLU_BANK_ODB=$(BANK_RESULTS)/3_place.odb HLU_BANK_IMAGE=$(BANK_WORK)/hlu_bank_placed.png \
 		openroad -no_init -threads 6 -exit $(HLU_ROOT)/flow/scripts/hlu_bank_image.tcl
 
 bank-image-routed:
+	$(BANK_REFRESH)
 	$(BANK_ORFS) finish
 	QT_QPA_PLATFORM=offscreen HLU_BANK_ODB=$(BANK_RESULTS)/6_final.odb HLU_BANK_IMAGE=$(BANK_WORK)/hlu_bank_routed.png \
 		openroad -no_init -threads 6 -exit $(HLU_ROOT)/flow/scripts/hlu_bank_image.tcl

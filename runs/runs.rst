@@ -156,3 +156,12 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0, sign-off DRC clean
      - 2,367
+   * - `eco-trial <eco-trial.rst>`_
+     - hlu (copy of top-p3)
+     - placement, ECO 1 spliced in, one setup repair
+     - +3.6 (-50.6 before repair)
+     - 0 (-2,358 before repair)
+     - not read
+     - not run
+     - not run
+     - not read
