@@ -47,9 +47,12 @@ come from a second review of the revised plan. Bench runs are named by their
        simulation.
      - high
      - The clock-gate wrapper ORs its domain's synchronised reset into the enable.
-     - planned: four-state Icarus run in which no control output is unknown after
-       reset. Sign-off gate-level simulation of every bench run from all-ones and
-       random starts.
+     - Four-state Icarus run (``make reset-x``, on the RTL as Yosys elaborates it):
+       no control output is unknown after both resets, and the same harness fails on
+       a clock gate without its reset term (``make reset-x-bad``). Sign-off gate-level
+       simulation of every bench run from all-ones and random starts passes on the
+       partition's synthesized and routed netlists (bank-r6 sign-off). planned: the
+       same on the top's netlists.
    * - DR-4
      - Stitching by location joins a synchroniser's first stage to an unrelated flop,
        or ends a chain on a first stage, and the crossings check fails after layout.
