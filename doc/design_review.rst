@@ -51,7 +51,7 @@ come from a second review of the revised plan. Bench runs are named by their
        no control output is unknown after both resets, and the same harness fails on
        a clock gate without its reset term (``make reset-x-bad``). Sign-off gate-level
        simulation of every bench run from all-ones and random starts passes on the
-       partition's synthesized and routed netlists (bank-r6 sign-off). planned: the
+       partition's synthesized and routed netlists (run bank-s1). planned: the
        same on the top's netlists.
    * - DR-4
      - Stitching by location joins a synchroniser's first stage to an unrelated flop,

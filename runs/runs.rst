@@ -165,3 +165,12 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - not run
      - not run
      - not read
+   * - `bank-s1 <bank-s1.rst>`_
+     - hlu_bank
+     - full sign-off of bank-r6: SIGNOFF PASS
+     - +4.29
+     - 0
+     - +0.25
+     - 0
+     - 0, sign-off DRC clean
+     - 2,287 (sign-off's cell area)

@@ -7,54 +7,70 @@ go to the engine's slow path, which installs and removes entries through the upd
 unit is implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as two levels: the bank
 partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight times.
 
-![hlu_bank placed](runs/hlu_bank_placed.png)
+![hlu_bank routed](runs/hlu_bank_routed.png)
 
-The picture is the partition after placement (run bank-p2): four key macros in mirrored columns
-facing the compare column, the value macro upright at the south end, and the pins on the north edge.
+The picture is the routed partition (run bank-r6): four key macros in mirrored columns beside
+the compare column, the value macro upright at the south end, and the pins on the north edge.
+The top's placement (run top-p6) is in `runs/hlu_placed.png`.
 
 ## Status
 
-This is the trial netlist: full-size RTL and testbench, both levels placed at 1.0 GHz with
-setup met on placement parasitics; the top's global-route estimate still misses. Nothing is routed and nothing is signed off. Figures come from the runs named beside them
-(records in `runs/`), made on the RTL of the commit that adds this table; the bench figures are from `signoff run signoff/hlu.toml --only
-lock,design,bench` on that RTL.
+The partition `hlu_bank` is routed to GDS with its hand-off views and is signed off: `signoff
+run signoff/hlu_bank.toml` ends SIGNOFF PASS (run bank-s1). The top `hlu` is placed and globally routed without overflow. Its clock tree does not
+yet converge on hold, so the top is neither routed nor signed off, and the RTL is not frozen.
+Figures come from the runs named beside them (records in `runs/`). The README's figures
+are from commit @@COMMIT@@ and its parents, whose RTL is that of the runs except where a
+record says otherwise.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank placed: WNS +2.8 ps, TNS 0 | bank-p2 |
-| same, top level | first placement WNS -2,082 ps (write bus across the die); with the pair feed stage and placement regions: placed WNS +22.3 ps, TNS 0 (placement parasitics); a global-route estimate reads -703 ps | top-p1, top-p3 |
-| hold at FF, uncertainty 8 ps | not measured after a clock tree | none |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +4.3 ps, TNS 0 | bank-s1 |
+| same, top level | WNS -43.2 ps, TNS -122 ps on global-route parasitics with ideal clocks (placed +60.5 ps); no clock tree yet | top-p6 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +0.25 ps (bank-s1); top: hold repair did not converge after the first clock tree (-113.6 ps) | bank-r6, top-c1 |
+| arbitration loop keeps 190 ps for B0 | +192.6 ps row to row, +299.6 ps pending to pending (global-route parasitics) | top-p6 |
+| compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.33 cycles (`FIGURE batch_cycles`) | bench, workload run |
-| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 29.2% of the top's own cells at synthesis, 19.4% placed | bank-p2, top-p3 |
-| partitions start at 46% utilization | 46.0% at floorplan, 47.6% placed | bank-p2 |
-| outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p2 floorplan |
-| partitions M1 to M6, top to M7, M8 and M9 power | set in the flow configurations | none routed |
-| static IR drop at most 3% per rail (1% partition, 2% top) | 0.35% in hlu_bank, estimate without workload activity | bank-p1 |
-| about 164,000 placed cells and 40 SRAM macros | about 206,000: 8 x 17,822 placed in the partitions (taps aside) and 63,897 of the top's own at synthesis, over the estimate; 40 macros | bank-p2, top-p2 synthesis |
+| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 23.1% of the top's placed cells | bank-r6, top-p6 |
+| partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
+| outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p6 floorplan |
+| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps | bank-r6 |
+| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top not analysed | bank-r6 |
+| ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells; ECO 1: 194 cells of logic, but a splice into the placed A0 replaces the arbiters' whole logic | eco-trial |
+| mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
+| coverage 90% of lines and branches | hlu_bank 100% and 100%; top 99.7% and 99.6% | CI |
+| about 164,000 placed cells and 40 SRAM macros | about 224,000: 8 x 19,633 cells in the routed partition and 66,649 in the placed top, taps and fill aside, before the top's clock tree; 40 macros | bank-r6, top-p6 |
 
 ### Closed
 
-- RTL of every unit at full size, with the bank count fixed at 8 (40 SRAM macros).
-- The message model of the ports and crossings (`model/hlu_ports.m`) and the coalescer models.
-- hlu_bank placed on its designed floorplan with setup met at SS; the top placed with setup met
-  on placement parasitics (top-p3).
+- RTL of every unit at full size, `NUM_BANKS` = 8 for the 40 SRAM macros.
+- The bench: 12 runs pass on the RTL of both levels; mutants and coverage meet their bars and run in CI.
+- CI (`make ci`): 17 of 17 steps passed on a clean checkout of commit aacea70 with an empty
+  `HOME`, in 16.5 minutes.
+- Both levels placed on their designed floorplans with setup met within 50 ps at SS (bank-p2,
+  top-p6), the loop keeping its 190 ps.
+- Scan: 23 chains of at most 1,209 flops, held to the chain rules by the CI check, and each
+  flushed by the project's own shift simulation on the placed top and on the routed partition.
+- hlu_bank: clock tree, routing, GDS, views one corner a session (bank-r6), and SIGNOFF PASS on
+  the full sign-off (bank-s1), gate-level simulation from random starts included.
+- The B0 trials of both ECOs (DR-10, R2-1).
 
 ### Open
 
-- The top's placement (top-p3) meets setup only on placement parasitics: global routing on it
-  did not converge (237 overflows at the band's bottom edge) and reads -703 ps. The scan chains
-  at the top run to 2,087 flops, over the plan's 1,300, so the chain count must grow.
-- All 12 bench runs pass on the RTL; mutants and coverage are not in CI yet.
-- The top's synthesized netlist has 63,897 cells against the limits file's 40,000, and 29.2% of
-  them are SLVT (19.4% once placed).
-- Not run yet: coverage, mutants, gate-level simulation, the four-state Icarus run (Icarus 13
-  does not read the hash package's array constants), scan stitching at the top, clock trees,
-  routing, the full sign-off of either level, the ECO trials (DR-10 and the ECO 1 reserve on a
-  copy of the placed database) and the placed timing of the arbitration loop (390 ps of slack
-  unplaced).
-- The total of about 206,000 cells is over the customer's estimate of 164,000; no logic was added
-  or removed to move it.
+- The top's clock tree: the band's register tree spreads by about 170 ps and hold repair does not
+  converge (top-c1). The top is not routed, has no GDS and no sign-off run.
+- RTL freeze is not declared. Before it: a kept module boundary at the arbiter's pick input so that
+  ECO 1 stays a patch (run eco-trial); the update port's clear input (-41.5 ps) and a band scan
+  chain's end (-43.2 ps) at global route of top-p6.
+- The project's flat timing, port-skew and SLVT scripts have run only on placed data; `make
+  signoff` has not run end to end.
+- A valid-pair error cannot be injected through the ports, so that check survives as a mutant
+  and waits for a formal check. Counter saturation (about four billion events away) is the only
+  code the bench does not reach.
+- The four-state reset run reads the RTL through Yosys, because Icarus 13 does not compile some
+  of its constructs.
+- The total cell count stays above the customer's estimate of 164,000; no logic was added or
+  removed to move it.
 
 ## Using it
 
@@ -64,10 +80,12 @@ required. Rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, the partition's flow through placement, the floorplan and scan check (and the same check on a bad input, which must fail), and the early sign-off of the placed partition and of the top's synthesized netlist |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the partition's flow through placement, the floorplan and scan check and the partition's shift flush (each also on a bad input, which must fail), and the early sign-off of the placed partition and of the top's synthesized netlist |
 | `make bench` | the testbench on the RTL of both levels through `signoff` |
-| `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract for the top |
-| `make top-place` | the top through placement |
+| `make bank-place`, `make bank-cts`, `make bank-route`, `make bank-final`, `make bank-views` | the partition by stage, to GDS and its views for the top |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top by stage |
+| `make signoff` | every level rebuilt, both sign-off runs and the project's own scripts (flat timing, port skew, SLVT share, floorplan and scan checks, shift flush, four-state reset run) |
+| `make eco-trial` | trial synthesis of the B0 changes against A0 |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is not committed. Each stage restarts from the saved database of
