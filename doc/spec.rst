@@ -866,6 +866,14 @@ hold at FF in flat timing. SRAM clock pins hang on the partition's register tree
 port registers are placed on leaves near the mean arrival, because the port budgets
 count from it. ``pclk`` enters on the west edge and serves only the west end.
 
+The band's register tree is built by the tree builder from leaf clusters of at most 20
+registers within 50 um, with clock gates grouped by eight within 50 um. The builder leaves
+its branches up to 150 ps apart at SS, the clock-gated ones among them, so every branch
+is then delayed by buffers at its highest point until its registers reach the band's
+98th-percentile arrival at SS. A branch whose registers all need the same delay gets it
+once, where they meet. The port budgets are
+read from this balanced tree.
+
 The partitions' clock pins are held off the clock net while the band's register tree is
 built, so that the builder makes no macro tree for them. The trunk then runs from a root
 buffer under the ``clk`` pin to the band's south side and along it, with one buffer over
@@ -988,7 +996,8 @@ placement, the models and the testbench are entered beside them.
    * - Partition cells
      - 18,000
      - Specification's estimate, limit 36,000
-     - 15,313 at synthesis, 17,993 placed plus 2,738 taps
+     - 15,313 at synthesis, 17,993 placed and 19,633 routed (run bank-r6), taps and
+       fill aside
    * - Partition flops
      - about 1,200
      - `Scan and clock gating`_
@@ -1000,7 +1009,8 @@ placement, the models and the testbench are entered beside them.
    * - Cells in all
      - about 182,000 at 8 banks
      - ``NUM_BANKS`` times the partition plus the top
-     - in the runs record
+     - about 224,000: 8 routed partitions of 19,633 and 66,649 placed top cells
+       before its clock tree (runs bank-r6, top-p6)
    * - ``NUM_BANKS``
      - 8
      - 40 SRAM macros at five a partition
@@ -1027,8 +1037,8 @@ placement, the models and the testbench are entered beside them.
      - Synthesized and unplaced, at SS with the 5% derate and 30 ps of uncertainty:
        worst path of 15 cells (9 logic), 565 ps, 390 ps of slack. Pending flag to
        pending flag: 13 cells, 409 ps of slack. Placed, on global-route parasitics
-       (run top-p6): row to row 192.9 ps, pending to pending 301.6 ps, to the
-       credit flag 204.3 ps of slack.
+       (run top-p6): row to row 192.6 ps, pending to pending 299.6 ps, to the
+       credit flag 202.5 ps of slack.
    * - Compare path
      - about 800 ps
      - At least 150 ps of slack at SS
@@ -1052,7 +1062,7 @@ placement, the models and the testbench are entered beside them.
    * - SLVT share
      - at most 25% of cells
      - Specification's limit
-     - 0% in the partition (LVT only)
+     - 0% in the partition (LVT only), 23.1% of the top's placed cells (run top-p6)
    * - Band height
      - 120 um
      - `Floorplan`_
@@ -1064,8 +1074,9 @@ placement, the models and the testbench are entered beside them.
 
 The unit's 40 SRAM macros fix ``NUM_BANKS`` at 8, so the bank count is no longer
 chosen from the cell count. The specification's total of about 164,000 placed cells is
-met in order of magnitude. Each partition comes to about 18,000 placed cells, and the
-total is given in the runs record.
+not met: the partitions come to about 19,600 routed cells each, and the top has about
+three times its planned 20,000. Its largest units in the synthesis report of run top-p3 are
+the lane queues (10,464 cells), the result FIFOs (7,640) and the pair feeds (8,684).
 
 The partition was placed in runs bank-p1 and bank-p2. Synthesis maps it with the area
 script to a 200 ps target, because the default mapper left the compare path 11.5 ps
