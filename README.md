@@ -45,8 +45,8 @@ record says otherwise.
 
 - RTL of every unit at full size, `NUM_BANKS` = 8 for the 40 SRAM macros.
 - The bench: 12 runs pass on the RTL of both levels; mutants and coverage meet their bars and run in CI.
-- CI (`make ci`): 17 of 17 steps passed on a clean checkout of commit aacea70 with an empty
-  `HOME`, in 16.5 minutes.
+- CI (`make ci`): 17 of 17 steps passed on a clean checkout of commit a8c8eb9 with an empty
+  `HOME`, in 16.2 minutes.
 - Both levels placed on their designed floorplans with setup met within 50 ps at SS (bank-p2,
   top-p6), the loop keeping its 190 ps.
 - Scan: 23 chains of at most 1,209 flops, held to the chain rules by the CI check, and each
