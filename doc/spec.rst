@@ -871,8 +871,9 @@ registers within 50 um, with clock gates grouped by eight within 50 um. The buil
 its branches up to 150 ps apart at SS, the clock-gated ones among them, so every branch
 is then delayed by buffers at its highest point until its registers reach the band's
 98th-percentile arrival at SS. A branch whose registers all need the same delay gets it
-once, where they meet. The port budgets are
-read from this balanced tree.
+once, where they meet. The port budgets are read from this balanced tree. Hold repair
+after the tree may use the HB delay cells, since each input and each scan hop between
+leaves needs tens of picoseconds of delay at FF.
 
 The partitions' clock pins are held off the clock net while the band's register tree is
 built, so that the builder makes no macro tree for them. The trunk then runs from a root
@@ -891,11 +892,14 @@ insertion delay meets the band registers' mean arrival.
      - SS (ps)
      - FF (ps)
    * - Band, mean
-     - 579.5
-     - 361.8
+     - 581.1
+     - 360.4
+   * - Band, range
+     - 559.1 to 614.8
+     - 340.8 to 414.9
    * - Partitions, pin arrival plus view insertion delay
-     - 581.4 to 610.4
-     - 358.1 to 369.8
+     - 582.1 to 614.8
+     - 359.0 to 370.7
 
 Partition port budgets
 ======================

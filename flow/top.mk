@@ -14,7 +14,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-cts top-route top-final top-image
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-final top-image
 
 top-views:
 	@for view in hlu_bank.lef hlu_bank_slow.lib hlu_bank_fast.lib; do \
@@ -34,13 +34,20 @@ top-place: top-views
 	$(TOP_ORFS) floorplan
 	$(TOP_ORFS) do-place
 
+# the tree and the routes start from the saved database of the stage before when it exists, since the flow
+# counts every stage out of date after any edit of config.mk, such as a clock-tree or route setting
 top-cts: top-views
-	$(TOP_ORFS) place
+	test -f $(TOP_RESULTS)/3_place.odb || $(TOP_ORFS) place
 	$(TOP_ORFS) do-cts
+
+# global route alone, to judge overflow and timing before the detailed route
+top-grt: top-views
+	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
+	$(TOP_ORFS) do-grt
 
 # global and detailed route
 top-route: top-views
-	$(TOP_ORFS) cts
+	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
 	$(TOP_ORFS) do-route
 
 # fill, extraction, final report and GDS

@@ -174,3 +174,12 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0, sign-off DRC clean
      - 2,287 (sign-off's cell area)
+   * - `top-c2 <top-c2.rst>`_
+     - hlu
+     - clock tree (hold converged), global route converged (stage stopped in its repair)
+     - -45.8 (placement parasitics; -301.4 with the flow's ``scan_mode`` path)
+     - -26,141 (placement parasitics, flow's constraints)
+     - +9.0 (placement parasitics, after repair)
+     - 0
+     - not run
+     - 14,543

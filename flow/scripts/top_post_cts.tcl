@@ -1,8 +1,13 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# port budgets now follow the built tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] top_cts_balance.tcl]
+
+# port budgets follow the balanced tree, whose registers the trunk below only shifts as a whole; the
+# constraints are read once, since a port delay that has a reference pin cannot be replaced
 source $::env(HLU_TOP_SDC)
 estimate_parasitics -placement
 
@@ -164,7 +169,13 @@ foreach tap $taps {
 }
 
 # repair with the tree in place
-repair_timing_helper
+# Each input needs 40 to 60 ps of hold delay at FF against the mean arrival, and each scan hop between leaves 10
+# to 30 ps; with the smallest free buffer (about 12 ps) repair stopped at its limit of about 15,600 cells. Hold
+# repair alone may therefore use the delay cells, which give up to 30 ps each.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

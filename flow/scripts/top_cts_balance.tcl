@@ -1,0 +1,142 @@
+# band register tree balanced at its branch points
+# The builder leaves the band's branches spread over about 150 ps at the slow corner, and clock-gated branches
+# apart from their free neighbours. Each branch of the built tree is delayed by delay buffers in front of its
+# buffer or clock gate until the registers below it reach the late edge of the band; a branch whose registers
+# all need the same delay gets it once, at the highest point where they meet.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+proc hlu_register {inst} {
+  return [regexp {^(SDFH|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# arrival of a register's clock, late at the slow corner
+proc hlu_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# {inst input} of the tree cells that a net drives, and its register clock pins
+proc hlu_tree_loads {net} {
+  set cells {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[hlu_register $inst]} {
+      lappend registers $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells [list $inst $iterm [$output getNet]]
+      }
+    }
+  }
+  return [list $cells $registers]
+}
+
+# delay that the registers below a net still need to reach the target, the least over its branches; the
+# registers of one net count as a group at their mean
+proc hlu_need {net target} {
+  lassign [hlu_tree_loads $net] cells registers
+  set needs {}
+  foreach cell $cells {
+    set need [hlu_need [lindex $cell 2] $target]
+    if {$need ne ""} {
+      dict set ::hlu_needs [[lindex $cell 1] getId] $need
+      lappend needs $need
+    }
+  }
+  if {[llength $registers] > 0} {
+    set sum 0.0
+    foreach iterm $registers {
+      set arrival [hlu_arrival [$iterm getInst]]
+      lappend ::hlu_arrivals $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+    set need [expr {$target - $sum / [llength $registers]}]
+    dict set ::hlu_needs [$net getId],registers $need
+    lappend needs $need
+  }
+  if {[llength $needs] == 0} {
+    return ""
+  }
+  set need [tcl::mathfunc::min {*}$needs]
+  dict set ::hlu_needs [$net getId] $need
+  return $need
+}
+
+# a delay buffer in front of some of a net's loads, placed at the first of them
+proc hlu_delay_buffer {net loads} {
+  set block [ord::get_db_block]
+  set name "clk_balance_$::hlu_delay_count"
+  incr ::hlu_delay_count
+  set buffer [odb::dbInst_create $block $::hlu_delay_master $name]
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# delay buffers on every branch that runs early by more than one buffer's delay beyond its parent
+proc hlu_pad {net step} {
+  set base [dict get $::hlu_needs [$net getId]]
+  lassign [hlu_tree_loads $net] cells registers
+  foreach cell $cells {
+    lassign $cell inst input output
+    if {![dict exists $::hlu_needs [$input getId]]} continue
+    set count [expr {int(([dict get $::hlu_needs [$input getId]] - $base) / $step + 0.25)}]
+    set driven $net
+    for {set i 0} {$i < $count} {incr i} {
+      set driven [hlu_delay_buffer $driven [list $input]]
+    }
+    hlu_pad $output $step
+  }
+  if {[llength $registers] > 0 && [llength $cells] > 0} {
+    set count [expr {int(([dict get $::hlu_needs [$net getId],registers] - $base) / $step + 0.25)}]
+    if {$count > 0} {
+      set driven [hlu_delay_buffer $net $registers]
+      for {set i 1} {$i < $count} {incr i} {
+        set driven [hlu_delay_buffer $driven [lindex [hlu_tree_loads $driven] 1]]
+      }
+    }
+  }
+}
+
+# the band's register arrivals, sorted
+proc hlu_band_arrivals {net} {
+  set ::hlu_needs [dict create]
+  set ::hlu_arrivals {}
+  hlu_need $net 0.0
+  return [lsort -real $::hlu_arrivals]
+}
+
+set ::hlu_delay_master $delay_master
+set ::hlu_delay_count 0
+estimate_parasitics -placement
+set arrivals [hlu_band_arrivals $clock_net]
+set count [llength $arrivals]
+utl::report [format "clock: band registers %d, %.1f to %.1f ps slow before balancing" $count [lindex $arrivals 0] [lindex $arrivals end]]
+
+# the target is the late edge of the band, with the latest 2% of registers left where they are
+# A delay buffer takes 13 ps in a chain and up to 30 ps in front of a large tree buffer, and delay once added
+# stays, so the rounds count in steps that shrink from the longest delay to the shortest.
+set target [lindex $arrivals [expr {int(0.98 * $count)}]]
+foreach step {32.0 24.0 18.0 14.0} {
+  set ::hlu_needs [dict create]
+  hlu_need $clock_net $target
+  hlu_pad $clock_net $step
+  estimate_parasitics -placement
+}
+set arrivals [hlu_band_arrivals $clock_net]
+utl::report [format "clock: %d delay buffers balance the band to %.1f ps, registers %.1f to %.1f ps slow" \
+  $::hlu_delay_count $target [lindex $arrivals 0] [lindex $arrivals end]]
