@@ -16,17 +16,21 @@ The top's placement (run top-p6) is in `runs/hlu_placed.png`.
 ## Status
 
 The partition `hlu_bank` is routed to GDS with its hand-off views and is signed off: `signoff
-run signoff/hlu_bank.toml` ends SIGNOFF PASS (run bank-s1). The top `hlu` is placed and globally routed without overflow. Its clock tree does not
-yet converge on hold, so the top is neither routed nor signed off, and the RTL is not frozen.
-Figures come from the runs named beside them (records in `runs/`). The README's figures
-are from commit @@COMMIT@@ and its parents, whose RTL is that of the runs except where a
-record says otherwise.
+run signoff/hlu_bank.toml` ends SIGNOFF PASS (run bank-s1). The top `hlu` is placed, its clock
+tree is built with hold repaired, and global routing after the tree ends without overflow. The
+top is not yet detail-routed or signed off, and the RTL is not frozen.
+
+Figures come from the runs named beside them, whose records are in `runs/`. This table was
+written at commit 7bd474b. The top's netlist comes from the RTL of that commit, apart from the
+assertion-only module `hlu_reset_seen`, which synthesis removes. The partition's netlist was
+synthesized before the hash package was rewritten as flat vectors, and sign-off's equivalence
+check in bank-s1 proves it against the current RTL.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +4.3 ps, TNS 0 | bank-s1 |
-| same, top level | WNS -43.2 ps, TNS -122 ps on global-route parasitics with ideal clocks (placed +60.5 ps); no clock tree yet | top-p6 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +0.25 ps (bank-s1); top: hold repair did not converge after the first clock tree (-113.6 ps) | bank-r6, top-c1 |
+| same, top level | WNS -43.2 ps, TNS -122 ps on global-route parasitics with ideal clocks (placed +60.5 ps); after the clock tree -45.8 ps on placement parasitics | top-p6, top-c2 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +0.25 ps; top: +9.0 ps after the clock tree on placement parasitics, with 9,817 delay cells | bank-s1, top-c2 |
 | arbitration loop keeps 190 ps for B0 | +192.6 ps row to row, +299.6 ps pending to pending (global-route parasitics) | top-p6 |
 | compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
@@ -57,8 +61,12 @@ record says otherwise.
 
 ### Open
 
-- The top's clock tree: the band's register tree spreads by about 170 ps and hold repair does not
-  converge (top-c1). The top is not routed, has no GDS and no sign-off run.
+- The top after its clock tree (top-c2): hold converges only with 9,817 delay cells, mostly on
+  scan hops between clock leaves and on input ports, so the scan chains should follow the clock
+  leaves. Setup after the tree reads -45.8 ps on placement parasitics, and timing on global-route
+  parasitics was not read. Detailed routing, GDS, the top's views and its sign-off were not run.
+- The flow's own constraints leave `scan_mode` free, and its path into the APB read data (-301 ps
+  in the flow, untimed in sign-off, where `scan_mode` is held at 0) takes repair effort.
 - RTL freeze is not declared. Before it: a kept module boundary at the arbiter's pick input so that
   ECO 1 stays a patch (run eco-trial); the update port's clear input (-41.5 ps) and a band scan
   chain's end (-43.2 ps) at global route of top-p6.
