@@ -119,7 +119,7 @@ ci:
 # sign-off of both levels from a clean checkout: every stage rebuilt, both configurations run, and the
 # project's own scripts; each stage target reruns its stage from the database of the one before
 SIGNOFF_BANK_BUILD := bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views
-SIGNOFF_TOP_BUILD := top-synth top-floorplan top-place top-cts top-route top-final
+SIGNOFF_TOP_BUILD := top-synth top-floorplan top-place top-cts top-route top-eco top-final
 # the B0 builds and configurations are not part of this sign-off yet
 SIGNOFF_ECO_BUILD :=
 SIGNOFF_STEPS := bank:signoff-bank top:signoff-top \

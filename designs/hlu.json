@@ -6,6 +6,7 @@
     "rtl/hlu_apb_regs.sv",
     "rtl/hlu_bank.sv",
     "rtl/hlu_bank_arbiter.sv",
+    "rtl/hlu_bank_candidates.sv",
     "rtl/hlu_bank_parity.sv",
     "rtl/hlu_bank_way_select.sv",
     "rtl/hlu_bank_write.sv",

@@ -31,6 +31,7 @@
     "files": [
       "rtl/hlu_apb_regs.sv",
       "rtl/hlu_bank_arbiter.sv",
+      "rtl/hlu_bank_candidates.sv",
       "rtl/hlu_batch_fifo.sv",
       "rtl/hlu_cfg_copy.sv",
       "rtl/hlu_control.sv",

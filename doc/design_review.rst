@@ -114,7 +114,9 @@ come from a second review of the revised plan. Bench runs are named by their
        for ECO 1 is set by R2-1.
      - Unplaced loop timing at SS, 390 ps of slack. Run top-p6: +192.6 ps row to row,
        +299.6 ps pending to pending and +202.5 ps to the credit flag at SS on
-       global-route parasitics.
+       global-route parasitics. With the kept module at the pick's input (run
+       eco-trial), unplaced at SS: +360.2 ps row to row and +347.9 ps over the whole
+       loop, about 31 ps less than before, not yet placed.
    * - DR-10
      - Flat synthesis merges each table-ID compare into its 112-input AND tree, so
        ECO 2 must force 256 XNOR outputs, about 296 cells, against a limit of 300.
@@ -152,17 +154,19 @@ come from a second review of the revised plan. Bench runs are named by their
      - high
      - The A0 loop must keep at least 190 ps of slack at SS. Before the RTL freeze,
        the ECO 1 logic is applied to a trial copy of the placed A0 database and
-       timed.
+       timed. The pick reads its requesters from a kept module
+       (``hlu_bank_candidates``), so that ECO 1 changes only that module's contents.
      - Run eco-trial (``make eco1-place-trial``): ECO 1 spliced into a copy of the
        placed top of run top-p3 and timed at SS with placement parasitics. The A0 loop
        has 90.2 ps row to row and 55.2 ps over all its registers, short of 190 ps. B0
        reads −50.6 ps, and +3.6 ps after one setup repair that resizes nine cells.
        The splice replaces the arbiters' logic whole (2,711 cells), because no A0 net
        carries the pick's input alone. Placement top-p6 then gave the A0 loop +192.6 ps
-       row to row and +299.6 ps pending to pending on global-route parasitics. Open
-       before the RTL freeze: a kept module boundary at the pick's input, as
-       ``hlu_tid_match`` gives ECO 2, so that ECO 1 stays a patch of about 200 cells,
-       and the trial repeated on the routed database.
+       row to row and +299.6 ps pending to pending on global-route parasitics. The
+       kept boundary now exists in the RTL. In the trial synthesis against it
+       (``make eco-trial``) ECO 1 adds 194 cells and leaves the arbiters' netlist
+       unchanged. The placed trial against the boundary is still to be repeated on
+       the next placed or routed top.
    * - R2-2
      - To make room for K2, the slow path writes K1 into its bucket B and then writes
        K2 over K1's way in bucket A, with no clear. A lookup of K1 whose B half was

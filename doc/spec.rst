@@ -60,7 +60,9 @@ SRAMs, clock gates and synchronisers are instantiated only through their wrapper
 ``hlu_sram`` (``fakeram_256x128``), ``hlu_icg``, ``hlu_sync`` and ``hlu_rst_sync``.
 Inside the partition, each lane-and-way match is a kept module ``hlu_way_match``
 that joins ``hlu_tuple_match`` (104-bit equality) and ``hlu_tid_match`` (8-bit
-table-ID equality) with a final AND, for the reason given under `B0 changes and A0
+table-ID equality) with a final AND. In the lookup core, each bank arbiter takes the
+requesters that its round-robin pick chooses among from a kept module
+``hlu_bank_candidates``. The reasons for both are given under `B0 changes and A0
 reserves`_.
 
 Pipeline
@@ -1054,10 +1056,9 @@ placement, the models and the testbench are entered beside them.
    * - ECO 1 cells added
      - at most 300
      - Trial synthesis on the A0 netlist
-     - 194 of new logic (run eco-trial): 13 in each bank's priority select, 74 in the
-       replay flags, 16 in the lookup core. The arbiters map 811 cells smaller around
-       the select. Spliced into the placed top, the arbiters' logic is replaced whole
-       (2,711 cells), because no A0 net carries the pick's input alone.
+     - 194 (run eco-trial): 13 in each ``hlu_bank_candidates``, 74 in the replay
+       flags, 16 in the lookup core. The arbiters' netlist is unchanged. Not yet
+       spliced into a placed top against the kept boundary.
    * - ECO 2 cells added
      - about 70
      - Trial synthesis on the A0 netlist
@@ -1128,6 +1129,13 @@ A0 keeps these reserves for B0:
 
 - The arbitration loop keeps at least 190 ps of slack at SS. Before the RTL is frozen,
   the ECO 1 logic is applied to a trial copy of the placed A0 database and timed.
+- Each bank's pick reads its requesters from a kept module ``hlu_bank_candidates``,
+  which computes them again from the bank's requests and its open flag. The merge
+  reads its own copy of the same AND. The module's output is then a net of its own in
+  the A0 netlist and database, so that ECO 1 changes only the contents of the eight
+  instances and gives them a flag input. Without the boundary, synthesis maps the pick
+  and the merge together from one vector, no net carries the pick's input alone, and
+  ECO 1 would have to replace each arbiter's logic whole.
 - The compare path keeps at least 150 ps of slack at SS.
 - Each lane-and-way table-ID equality is its own 8-bit term in a kept module, joined
   to the tuple match by a final AND, so that ECO 2 changes only that AND's inputs and

@@ -14,7 +14,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-final top-image
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-image
 
 top-views:
 	@for view in hlu_bank.lef hlu_bank_slow.lib hlu_bank_fast.lib; do \
@@ -45,14 +45,21 @@ top-grt: top-views
 	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
 	$(TOP_ORFS) do-grt
 
-# global and detailed route
+# global and detailed route; the routed database is kept aside for the ECO stage
 top-route: top-views
 	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
-	$(TOP_ORFS) do-route
+	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+
+# timing ECO on the routed database, which it replaces
+top-eco: top-views
+	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-route
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # fill, extraction, final report and GDS
 top-final: top-views
-	$(TOP_ORFS) route
+	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-route
 	$(TOP_ORFS) do-final
 	$(TOP_ORFS) do-gds
 

@@ -33,8 +33,14 @@ module hlu_bank_arbiter
   // an update holds the bank
   assign live = request & {NUM_LANES{open}};
 
-  // the pick may be narrowed to a subset of the live requesters, the merge always takes them all
-  assign candidate = live;
+  // The pick's input is computed again in its own kept module, apart from live, so that the placed
+  // netlist keeps a net for it. B0 narrows the pick there and the merge still takes every live requester.
+  hlu_bank_candidates u_candidates (
+    .request   (request),
+    .open      (open),
+    .candidate (candidate)
+  );
+
   assign grant = |candidate;
 
   // round robin: mask holds the lanes at or after the pointer

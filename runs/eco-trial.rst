@@ -227,3 +227,135 @@ Scan stitching of the 16 new flag registers (they stay plain DFFHQN), the clock 
 routing and extracted parasitics, the shift mode, equivalence of the spliced database with the B0
 RTL, and signoff's [frozen] figures. ECO 2 was synthesized only: it was neither placed in the
 partition nor timed against the compare path's 150 ps reserve.
+
+Kept boundary at the pick's input
+=================================
+
+Each bank arbiter now reads the input of its round-robin pick from a kept module,
+``hlu_bank_candidates``, which ANDs the bank's requests with its open flag. The arbiter keeps
+its own copy of that AND for the merge and for the lost vectors, so the pick's input is a net
+of its own in the netlist. The B0 patch was rebased onto this RTL. It replaces the module's
+AND with the priority select and gives the module a flag input, which the arbiter passes
+through from the lookup core. The replay flags and the lookup core's wiring are unchanged.
+Both patches apply to the new RTL (``git apply --check``).
+
+A0 behaves exactly as before. Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct``)
+proves the new arbiter equal to that of commit d4326f6 (101 matched signals, all proven), and
+the bench passes. With ECO 1 applied, all twelve bench runs print the same lines with the
+rebased patch as with the previous one on commit d4326f6.
+
+``make eco-trial`` ran on commit d4326f6 with this change, with ``ECO_WORK`` set to
+``build/freeze/eco_work``::
+
+    eco1 at hlu: A0 57799 cells, B0 57993 cells, difference 194
+    eco2 at hlu_bank: A0 15320 cells, B0 15376 cells, difference 56
+
+.. list-table:: Cells of ECO 1 against the kept boundary
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Module
+     - Instances
+     - A0 cells
+     - B0 cells
+     - Added
+   * - ``hlu_bank_candidates``
+     - 8
+     - 64
+     - 168
+     - 104
+   * - ``hlu_replay_flags`` (new)
+     - 1
+     - 0
+     - 74
+     - 74
+   * - ``hlu_lookup_core``
+     - 1
+     - 1,140
+     - 1,156
+     - 16
+   * - ``hlu_bank_arbiter``
+     - 8
+     - 2,411
+     - 2,411
+     - 0
+
+Every other module keeps its count. The arbiter's netlist is the same in A0 and B0 apart from
+the new port, so ECO 1 now adds its 194 cells of new logic and nothing else. In the A0
+netlist each of the eight ``u_candidates`` instances holds eight AND2x2 cells.
+
+The boundary costs A0 323 cells at synthesis, or 254 in the size check's count: 64 in the
+eight modules and about 32 in each arbiter, whose pick and merge no longer share one vector.
+The flow's own synthesis (``make top-synth`` with ``TOP_WORK`` set to ``build/freeze/hlu``)
+gives the same count per module as the trial's A0.
+
+.. list-table:: Top synthesis before and after the boundary
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before (run top-p6)
+     - With the boundary
+   * - Cells, size check (buffers and ties aside, limit 60,000)
+     - 53,939
+     - 54,193
+   * - Cells, Yosys
+     - 57,476
+     - 57,799
+   * - Arbiter cells (eight instances)
+     - 2,152
+     - 2,411 and 64 in ``hlu_bank_candidates``
+   * - Row to row, unplaced at SS (ps of slack)
+     - 392.0
+     - 360.2
+   * - Pending to pending, unplaced at SS
+     - 470.6
+     - 442.7
+   * - Whole loop, unplaced at SS
+     - 378.9
+     - 347.9
+
+The loop figures are read with OpenSTA on each synthesized netlist at SS, with the functional
+constraints as sign-off reads them and no wires, so the slack is against the whole period. The loop loses about 31 ps. On the pick path
+the module's AND2 is now a level of its own, because the open flag can no longer be folded
+into the pick's first gate. The row-to-row path does not pass through the module and keeps
+its cell count, but the merge is mapped to slower cells::
+
+    before: AO22x1 45.6, AO221x1 28.0, OR4x1 36.8, AND2x2 22.1     (132.5 ps in the arbiter)
+    after:  AO32x1 55.0, AO221x1 34.9, AO221x1 30.2, OA21x2 40.2   (160.3 ps in the arbiter)
+
+Placed, run top-p6 had 192.6 ps row to row on global-route parasitics. A loss of the same size
+there would leave the A0 loop under its 190 ps reserve, unless the flow's repair of the loop to
+810 ps recovers it. Part of ECO 1's cost is now in A0, since the B0 select replaces a level
+that A0 already has.
+
+.. list-table:: Verification of the A0 change
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Before
+     - With the boundary
+   * - Bench, twelve runs
+     - pass
+     - pass, ``batch_cycles`` 2.33, ``latency_cycles`` 9
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Coverage, lines and branches
+     - 99.68%, 99.56%
+     - 99.68% (626 of 628), 99.57% (230 of 231)
+   * - Reset X run (Icarus, elaborated)
+     - pass
+     - pass
+
+The one survivor holds ``open`` at 1 inside ``hlu_bank_candidates``. The pointer then moves
+past a winner while an update holds the bank. The merge and the grant register ignore the pick
+in that cycle, so only the order of later service changes, and no run checks the order after a
+reservation.
+
+The placed trial was not repeated. ``make eco1-place-trial`` still replaces each arbiter's
+logic whole, and it must be changed to replace only the cells of the ``u_candidates``
+instances before it runs on the next placed or routed top. With ECO 1, the bench's
+``conflict`` run fails on the replay count that A0's round-robin order gives (29 read, 26
+expected), with the previous patch and the rebased one alike.

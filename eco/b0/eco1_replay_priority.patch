@@ -8,40 +8,34 @@
    input  logic [NUM_LANES-1:0][NUM_LANES-1:0] row_equal,
    input  logic [NUM_LANES-1:0][ROW_W-1:0]     row,
    input  logic                                reserved,
-@@ -33,8 +34,13 @@
-   // an update holds the bank
-   assign live = request & {NUM_LANES{open}};
- 
--  // the pick may be narrowed to a subset of the live requesters, the merge always takes them all
--  assign candidate = live;
-+  // the pick is narrowed to the flagged requesters, the merge still takes them all
-+  hlu_bank_priority u_priority (
-+    .live      (live),
+@@ -38,6 +39,7 @@
+   hlu_bank_candidates u_candidates (
+     .request   (request),
+     .open      (open),
 +    .flagged   (flagged),
-+    .candidate (candidate)
-+  );
-+
-   assign grant = |candidate;
+     .candidate (candidate)
+   );
  
-   // round robin: mask holds the lanes at or after the pointer
---- /dev/null
-+++ b/rtl/hlu_bank_priority.sv
-@@ -0,0 +1,15 @@
-+module hlu_bank_priority
-+  import hlu_pkg::*;
-+(
-+  input  logic [NUM_LANES-1:0] live,
+--- a/rtl/hlu_bank_candidates.sv
++++ b/rtl/hlu_bank_candidates.sv
+@@ -4,9 +4,16 @@
+ (
+   input  logic [NUM_LANES-1:0] request,
+   input  logic                 open,
 +  input  logic [NUM_LANES-1:0] flagged,
-+  output logic [NUM_LANES-1:0] candidate
-+);
-+
+   output logic [NUM_LANES-1:0] candidate
+ );
+ 
+-  assign candidate = request & {NUM_LANES{open}};
++  logic [NUM_LANES-1:0] live;
 +  logic [NUM_LANES-1:0] live_flagged;
 +
 +  // flagged requesters win over the others
++  assign live = request & {NUM_LANES{open}};
 +  assign live_flagged = live & flagged;
 +  assign candidate = |live_flagged ? live_flagged : live;
-+
-+endmodule
+ 
+ endmodule
 --- a/rtl/hlu_lookup_core.sv
 +++ b/rtl/hlu_lookup_core.sv
 @@ -57,6 +57,7 @@

@@ -71,6 +71,13 @@ export HLU_TOP_SDC = $(SDC_FILE)
 
 # global route: layer capacities set here, where the placer does not see them
 export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_layers.tcl
+# The flow repairs slew and timing on global-route parasitics, which takes about an hour at the top's 82,000
+# nets. Without it, the routes left 4,650 pins over their slew limit where placement estimates had shown few.
+# Every repair keeps a slew margin, since the partition's extraction read up to 14% more slew than its global
+# route, and the ECO stage on the routed database repairs again with extracted parasitics.
+export SLEW_MARGIN = 15
+export HLU_ECO_SLEW_MARGIN = 15
+export HLU_ECO_HOLD_MARGIN = 5
 
 # final: the partition's own GDS is merged into the top's
 export ADDITIONAL_GDS = $(HLU_HOME)/build/hlu_bank/results/asap7/hlu_bank/base/6_final.gds

@@ -34,6 +34,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # tree to every scan flop against the core clock; its hold checks stay
   set_false_path -setup -from [get_ports scan_en]
 
+  # scan_mode is static as well and held in both sign-off modes; its setup to the reset terms of every
+  # register read 301 ps short at the top after placement, a path that no mode has
+  set_false_path -setup -from [get_ports scan_mode]
+
   # the arbitration loop keeps 190 ps for the B0 priority flag, so the flow repairs it to 810 ps; it runs
   # from the slot, pointer and reservation registers to every register that the pick and merge reach
   set loop_starts [get_cells {u_lookup_core/g_lane*.u_queue/pending_* u_lookup_core/g_lane*.u_queue/row_*
