@@ -112,11 +112,11 @@ come from a second review of the revised plan. Bench runs are named by their
      - Pairwise row equality beside the pick, a head pointer in the queue and SLVT
        allowed on the loop bring it to about 13 levels (about 790 ps). The reserve
        for ECO 1 is set by R2-1.
-     - Unplaced loop timing at SS, 390 ps of slack. Run top-p6: +192.6 ps row to row,
-       +299.6 ps pending to pending and +202.5 ps to the credit flag at SS on
-       global-route parasitics. With the kept module at the pick's input (run
-       eco-trial), unplaced at SS: +360.2 ps row to row and +347.9 ps over the whole
-       loop, about 31 ps less than before, not yet placed.
+     - Unplaced loop timing at SS, 390 ps of slack, and 347.9 ps with the kept module
+       at the pick's input. Placed top of the frozen RTL (run eco-trial), at SS with
+       placement parasitics: +128.4 ps row to row, +264.6 ps pending to pending and
+       +126.8 ps over the whole loop. With placement repair reading the loop's 810 ps
+       constraint, +240.0 ps over the whole loop.
    * - DR-10
      - Flat synthesis merges each table-ID compare into its 112-input AND tree, so
        ECO 2 must force 256 XNOR outputs, about 296 cells, against a limit of 300.
@@ -157,16 +157,16 @@ come from a second review of the revised plan. Bench runs are named by their
        timed. The pick reads its requesters from a kept module
        (``hlu_bank_candidates``), so that ECO 1 changes only that module's contents.
      - Run eco-trial (``make eco1-place-trial``): ECO 1 spliced into a copy of the
-       placed top of run top-p3 and timed at SS with placement parasitics. The A0 loop
-       has 90.2 ps row to row and 55.2 ps over all its registers, short of 190 ps. B0
-       reads −50.6 ps, and +3.6 ps after one setup repair that resizes nine cells.
-       The splice replaces the arbiters' logic whole (2,711 cells), because no A0 net
-       carries the pick's input alone. Placement top-p6 then gave the A0 loop +192.6 ps
-       row to row and +299.6 ps pending to pending on global-route parasitics. The
-       kept boundary now exists in the RTL. In the trial synthesis against it
-       (``make eco-trial``) ECO 1 adds 194 cells and leaves the arbiters' netlist
-       unchanged. The placed trial against the boundary is still to be repeated on
-       the next placed or routed top.
+       placed top of the frozen RTL and timed at SS with placement parasitics. It
+       replaces the contents of the eight ``u_candidates`` instances and adds the
+       flags, creating 275 cells and removing 64, under the specification's 300,
+       and moves no A0 cell. The A0 loop has 126.8 ps over all its registers and
+       128.4 ps row to row, short of 190 ps, because the flow's constraints lose the
+       loop's 810 ps exception after the floorplan. B0 reads +63.9 ps, and one setup
+       repair finds nothing to repair. With placement repaired to the 810 ps
+       exception, A0 has +240.0 ps and B0 +101.1 ps. The flow now applies the
+       exception again after the scan swap (``flow/sdc/hlu.loop.sdc``); the next
+       placement of the top is its check.
    * - R2-2
      - To make room for K2, the slow path writes K1 into its bucket B and then writes
        K2 over K1's way in bucket A, with no clear. A lookup of K1 whose B half was

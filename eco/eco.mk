@@ -1,7 +1,7 @@
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_WORK := $(ECO_ROOT)/build/eco_work
 
-.PHONY: eco-trial eco1-place-trial eco1-place-control
+.PHONY: eco-trial eco1-a0-copy eco1-place-trial eco1-place-control
 
 # trial synthesis of both B0 changes against A0, with the flow's settings and cell lists
 eco-trial:
@@ -9,10 +9,18 @@ eco-trial:
 		$(ECO_ROOT)/eco/trial_synth.sh
 
 # ECO 1 on a copy of the placed A0 top, timed at SS with the functional constraints as sign-off reads them
+ECO1_A0_RESULTS ?= $(TOP_RESULTS)
 ECO1_A0_ODB ?= $(ECO_WORK)/a0_top/3_place.odb
 ECO1_A0_NETLIST ?= $(ECO_WORK)/a0_top/1_2_yosys.v
 ECO1_B0_NETLIST ?= $(ECO_WORK)/synth/eco1/b0/results/asap7/hlu/base/1_2_yosys.v
 ECO1_PLACE_WORK ?= $(ECO_WORK)/place
+
+# the placed top and its netlist are copied once, so that later stages of the top leave the trial's input alone
+eco1-a0-copy:
+	mkdir -p $(dir $(ECO1_A0_ODB)) $(dir $(ECO1_A0_NETLIST))
+	cp $(ECO1_A0_RESULTS)/3_place.odb $(ECO1_A0_ODB)
+	cp $(ECO1_A0_RESULTS)/1_2_yosys.v $(ECO1_A0_NETLIST)
+	md5sum $(ECO1_A0_ODB) $(ECO1_A0_NETLIST)
 
 eco1-place-trial:
 	@for file in $(ECO1_A0_ODB) $(ECO1_A0_NETLIST) $(ECO1_B0_NETLIST); do \
@@ -26,7 +34,7 @@ eco1-place-trial:
 		run RUN_SCRIPT=$(ECO_ROOT)/eco/eco1_place_trial.tcl RUN_LOG_NAME_STEM=eco1_place_trial
 	grep -q "^whole loop: before .* after repair" $(ECO1_PLACE_WORK)/eco1_place_trial.txt
 
-# the same splice with the A0 arbiters from the trial synthesis, which separates the method from the change
+# the same splice with the A0 candidates from the trial synthesis, which separates the method from the change
 eco1-place-control:
 	$(MAKE) --no-print-directory eco1-place-trial ECO1_PLACE_WORK=$(ECO_WORK)/place_control \
 		ECO1_B0_NETLIST=$(ECO_WORK)/synth/eco1/a0/results/asap7/hlu/base/1_2_yosys.v

@@ -12,6 +12,7 @@ set arbiter_paths {}
 for {set bank 0} {$bank < 8} {incr bank} {
   lappend arbiter_paths "u_lookup_core/g_bank\[$bank\].u_arbiter"
 }
+set candidate_paths [lmap path $arbiter_paths {string cat $path /u_candidates}]
 set flags_path u_lookup_core/u_flags
 
 read_db $a0_odb
@@ -201,7 +202,7 @@ proc loop_figure {label from to} {
   set cells {}
   foreach pin [[$end path] pins] {
     set name [get_full_name [$pin instance]]
-    if {$name ne "" && [lsearch -exact $cells $name] < 0} {
+    if {$name ne "" && $name ne [lindex $cells end]} {
       lappend cells $name
     }
   }
@@ -255,24 +256,28 @@ set b0_modules [index_netlist $b0_netlist]
 set a0_core [parse_module [dict get $a0_modules [module_name_for $a0_modules $core_path]]]
 set b0_core [parse_module [dict get $b0_modules [module_name_for $b0_modules $core_path]]]
 
-# modules spliced in whole: the arbiters with their priority select, and the replay flags; a run with the
-# A0 netlist in place of B0 splices the arbiters alone and measures the method without the change
-set spliced [dict create]
-foreach path [concat $arbiter_paths [lmap path $arbiter_paths {string cat $path /u_priority}] [list $flags_path]] {
-  if {[catch {module_name_for $b0_modules $path} name]} {
-    if {$path in $arbiter_paths} {
-      error $name
-    }
-    continue
-  }
-  dict set spliced $path [parse_module [dict get $b0_modules $name]]
+# B0 modules on the way from the candidates to the lookup core
+set b0_parsed [dict create]
+foreach path [concat $arbiter_paths $candidate_paths] {
+  dict set b0_parsed $path [parse_module [dict get $b0_modules [module_name_for $b0_modules $path]]]
 }
-note "spliced modules: [dict size $spliced] from [file tail [file dirname [file dirname [file dirname [file dirname [file dirname $b0_netlist]]]]]]"
+
+# Only the contents of the kept candidates modules and the new flags are spliced. A run with the A0
+# netlist in place of B0 has no flags and measures the method without the change.
+set spliced $candidate_paths
+if {![catch {module_name_for $b0_modules $flags_path} name]} {
+  dict set b0_parsed $flags_path [parse_module [dict get $b0_modules $name]]
+  lappend spliced $flags_path
+}
+note "spliced modules: [llength $spliced] from [file tail [file dirname [file dirname [file dirname [file dirname [file dirname $b0_netlist]]]]]]"
 
 set created_insts {}
 set created_nets {}
+set reused_insts {}
+set removed_insts {}
 set resolved [dict create]
 set port_map [dict create]
+set a0_mapped [dict create]
 
 proc parent_of {path} {
   return [join [lrange [split $path /] 0 end-1] /]
@@ -344,6 +349,14 @@ proc map_a0_ports {path module} {
   }
 }
 
+# an unchanged A0 module's ports, mapped once
+proc map_a0_child {path} {
+  global a0_mapped a0_modules
+  if {[dict exists $a0_mapped $path]} return
+  map_a0_ports $path [parse_module [dict get $a0_modules [module_name_for $a0_modules $path]]]
+  dict set a0_mapped $path 1
+}
+
 proc new_net {path local} {
   global block created_nets
   set name [free_name $path $local]
@@ -355,9 +368,9 @@ proc new_net {path local} {
   return $net
 }
 
-# the database net of a local net of a spliced module or of the lookup core
+# the database net of a local net of a spliced module, of a module on the way to it, or of the lookup core
 proc resolve {path local} {
-  global resolved spliced port_map core_path
+  global resolved b0_parsed port_map core_path
   set key [list $path $local]
   if {[dict exists $resolved $key]} {
     return [dict get $resolved $key]
@@ -370,7 +383,7 @@ proc resolve {path local} {
   } elseif {$path eq $core_path} {
     set net [resolve_core $local]
   } else {
-    set module [dict get $spliced $path]
+    set module [dict get $b0_parsed $path]
     foreach assign [dict get $module assigns] {
       lassign $assign lhs rhs
       if {$lhs eq $local} {
@@ -383,10 +396,7 @@ proc resolve {path local} {
     if {$port ne ""} {
       set net [resolve_through_parent $path $port $local]
     } else {
-      set net [flop_output $path $module $local]
-      if {$net eq ""} {
-        set net [new_net $path $local]
-      }
+      set net [new_net $path $local]
     }
   }
   dict set resolved $key $net
@@ -395,10 +405,10 @@ proc resolve {path local} {
 
 # a port bit reached through the instance's connection in its B0 parent
 proc resolve_through_parent {path port bit} {
-  global spliced b0_core core_path
+  global b0_parsed b0_core core_path
   set parent [parent_of $path]
-  set parent_module [expr {$parent eq $core_path ? $b0_core : [dict get $spliced $parent]}]
-  set module [dict get $spliced $path]
+  set parent_module [expr {$parent eq $core_path ? $b0_core : [dict get $b0_parsed $parent]}]
+  set module [dict get $b0_parsed $path]
   foreach cell [dict get $parent_module cells] {
     lassign $cell type name pins
     if {$name ne [leaf_of $path]} continue
@@ -417,55 +427,31 @@ proc resolve_through_parent {path port bit} {
   error "no instance [leaf_of $path] in the B0 netlist of $parent"
 }
 
-# registers keep their names, the suffix of the inferred type aside
-proc a0_flop {path name} {
-  global block
-  set inst [$block findInst [db_name $path $name]]
-  if {$inst ne "NULL"} {
-    return $inst
-  }
-  set prefix "[db_name $path [lindex [split $name \$] 0]]\$"
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && [is_flop [[$inst getMaster] getName]]} {
-      return $inst
-    }
-  }
-  return "NULL"
-}
-
-# a net driven by a B0 register keeps the A0 register's output net
-proc flop_output {path module local} {
-  foreach cell [dict get $module cells] {
-    lassign $cell type name pins
-    if {![is_flop $type] || ![dict exists $pins QN] || [clean_name [dict get $pins QN]] ne $local} continue
-    set inst [a0_flop $path $name]
-    if {$inst eq "NULL"} {
-      return ""
-    }
-    set net [[$inst findITerm QN] getNet]
-    return [expr {$net eq "NULL" ? "" : $net}]
-  }
-  return ""
-}
-
-# lookup core nets: outputs of spliced children, then ports and public names of the A0 database,
-# and otherwise the driving cone copied from the B0 lookup core
+# lookup core nets: outputs of spliced children, outputs of unchanged children and the core's ports
+# through the A0 cells on them, public names of the database, and otherwise the B0 driving cone
 proc resolve_core {local} {
-  global block b0_core a0_core core_path spliced port_map
+  global block b0_core a0_core b0_modules core_path spliced port_map
   foreach cell [dict get $b0_core cells] {
     lassign $cell type name pins
+    if {![dict exists $b0_modules $type]} continue
     set child "$core_path/$name"
-    if {![dict exists $spliced $child]} continue
-    set module [dict get $spliced $child]
+    set module [child_module $child $type]
     dict for {port expr} $pins {
       if {[dict get $module ports $port] ne "output"} continue
       set index [lsearch -exact [expand_bits $b0_core $expr] $local]
       if {$index < 0} continue
       set child_key [list $child [lindex [port_bits $module $port] $index]]
+      if {$child in $spliced} {
+        if {[dict exists $port_map $child_key]} {
+          return [dict get $port_map $child_key]
+        }
+        return [new_net $core_path $local]
+      }
+      map_a0_child $child
       if {[dict exists $port_map $child_key]} {
         return [dict get $port_map $child_key]
       }
-      return [new_net $core_path $local]
+      error "output $child_key of an unchanged module has no A0 cell on it"
     }
   }
   if {[port_of_bit $b0_core $local] ne ""} {
@@ -486,24 +472,104 @@ proc resolve_core {local} {
   return [copy_driver $local]
 }
 
+set child_modules [dict create]
+proc child_module {path type} {
+  global child_modules b0_modules
+  if {![dict exists $child_modules $path]} {
+    dict set child_modules $path [parse_module [dict get $b0_modules $type]]
+  }
+  return [dict get $child_modules $path]
+}
+
+# cell function without drive strength and threshold voltage
+proc cell_function {master_name} {
+  regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master_name {} base
+  return $base
+}
+
+# input pins and nets in a form that is the same for any order of interchangeable pins
+proc input_signature {function connections} {
+  if {[regexp {^(AND|OR|NAND|NOR|XOR|XNOR)\d+$} $function]} {
+    return [lsort [dict values $connections]]
+  }
+  if {[regexp {^(AO|OA|AOI|OAI)\d+$} $function]} {
+    set groups [dict create]
+    dict for {pin net} $connections {
+      dict lappend groups [string index $pin 0] $net
+    }
+    return [lsort [lmap {letter nets} $groups {lsort $nets}]]
+  }
+  return [lsort -stride 2 -index 0 $connections]
+}
+
+# an A0 cell that already computes the function of a B0 cell, from the same nets
+proc equivalent_a0_cell {type connections} {
+  global created_insts removed_insts
+  set function [cell_function $type]
+  set signature [input_signature $function $connections]
+  set first [lindex [dict values $connections] 0]
+  foreach iterm [$first getITerms] {
+    set inst [$iterm getInst]
+    if {$inst in $created_insts || $inst in $removed_insts} continue
+    set master [$inst getMaster]
+    if {[cell_function [$master getName]] ne $function} continue
+    set inputs [dict create]
+    set outputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isSpecial] || [$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [[$other getMTerm] getName]
+      if {[$other getIoType] eq "OUTPUT"} {
+        lappend outputs [$other getNet]
+      } else {
+        dict set inputs $pin [$other getNet]
+      }
+    }
+    if {[llength $outputs] == 1 && [input_signature $function $inputs] eq $signature} {
+      return [list $inst [lindex $outputs 0]]
+    }
+  }
+  return {}
+}
+
+# a B0 lookup core net with no A0 counterpart: an equal A0 cell where one exists, else a copy of the B0 cell
 proc copy_driver {local} {
-  global b0_core core_path
+  global b0_core core_path reused_insts
   foreach cell [dict get $b0_core cells] {
     lassign $cell type name pins
     set master [[ord::get_db] findMaster $type]
     if {$master eq "NULL"} continue
+    set output ""
+    set connections [dict create]
     dict for {pin expr} $pins {
-      if {[clean_name $expr] ne $local} continue
       set mterm [$master findMTerm $pin]
-      if {$mterm eq "NULL" || [$mterm getIoType] ne "OUTPUT"} continue
-      if {[is_flop $type]} {
-        error "lookup core register $name would have to be copied"
+      if {$mterm eq "NULL"} continue
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {[clean_name $expr] eq $local} {
+          set output $pin
+        }
+      } else {
+        dict set connections $pin $expr
       }
-      set net [new_net $core_path $local]
-      dict set ::resolved [list $core_path $local] $net
-      create_cell $core_path $type $name $pins
+    }
+    if {$output eq ""} continue
+    if {[is_flop $type] || [dict size $pins] != [dict size $connections] + 1} {
+      error "lookup core cell $name ($type) would have to be copied"
+    }
+    dict for {pin expr} $connections {
+      dict set connections $pin [resolve $core_path [clean_name $expr]]
+    }
+    set match [equivalent_a0_cell $type $connections]
+    if {[llength $match] > 0} {
+      lassign $match inst net
+      if {$inst ni $reused_insts} {
+        lappend reused_insts $inst
+      }
       return $net
     }
+    set net [new_net $core_path $local]
+    dict set ::resolved [list $core_path $local] $net
+    create_cell $core_path $type $name $pins
+    return $net
   }
   error "no driver of $local in the B0 lookup core"
 }
@@ -526,43 +592,52 @@ proc create_cell {path type name pins} {
   return $inst
 }
 
-# A0 arbiters: map their ports, then remove their combinational cells
+proc by_master {insts} {
+  set counts [dict create]
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  return [join [lmap {master count} [lsort -stride 2 -index 0 $counts] {string cat "$count $master"}] {, }]
+}
+
+# A0 candidates: map their ports, then remove their cells
 set removed 0
 set touched_nets {}
-foreach path $arbiter_paths {
+foreach path $candidate_paths {
   set a0_module [parse_module [dict get $a0_modules [module_name_for $a0_modules $path]]]
   map_a0_ports $path $a0_module
   foreach cell [dict get $a0_module cells] {
     lassign $cell type name pins
-    if {[is_flop $type]} continue
-    set inst [$block findInst [db_name $path $name]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$iterm isSpecial]} {
-        lappend touched_nets $net
-      }
+    if {[is_flop $type]} {
+      error "register $name in $path"
     }
-    odb::dbInst_destroy $inst
-    incr removed
+    set inst [$block findInst [db_name $path $name]]
+    if {$inst eq "NULL"} {
+      error "A0 cell $path/$name is not in the placed database"
+    }
+    lappend removed_insts $inst
   }
 }
+set removed_masters [by_master $removed_insts]
+foreach inst $removed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial]} {
+      lappend touched_nets $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+set removed_insts {}
+note "removed: $removed A0 cells ($removed_masters)"
 
-# B0 logic: registers that A0 has are kept and get their new D, the rest is created
-set kept_flops 0
-dict for {path module} $spliced {
-  foreach cell [dict get $module cells] {
+# B0 cells of the spliced modules
+foreach path $spliced {
+  foreach cell [dict get [dict get $b0_parsed $path] cells] {
     lassign $cell type name pins
-    if {[dict exists $b0_modules $type]} continue
-    if {[is_flop $type]} {
-      set inst [a0_flop $path $name]
-      if {$inst ne "NULL"} {
-        set d [$inst findITerm D]
-        $d disconnect
-        $d connect [resolve $path [clean_name [dict get $pins D]]]
-        incr kept_flops
-        continue
-      }
+    if {[dict exists $b0_modules $type]} {
+      error "module $type inside $path"
     }
     create_cell $path $type $name $pins
   }
@@ -610,50 +685,97 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 
-# A0 registers of the arbiters keep a driven D, and every net that a new cell reads has a driver
-foreach path $arbiter_paths {
-  set prefix "[db_name $path {}]"
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] != 0 || ![is_flop [[$inst getMaster] getName]]} continue
-    set d [[$inst findITerm D] getNet]
-    if {$d eq "NULL" || [net_driver $d] eq "NULL"} {
-      error "A0 register [$inst getName] has no driver on D after the splice"
-    }
+# every candidate output keeps its A0 loads and a driver, and every net that a new cell reads has one
+foreach key [dict keys $port_map] {
+  lassign $key path local
+  if {$path ni $candidate_paths} continue
+  set module [parse_module [dict get $a0_modules [module_name_for $a0_modules $path]]]
+  if {[dict get $module ports [port_of_bit $module $local]] ne "output"} continue
+  set net [dict get $port_map $key]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [$driver getInst] ni $created_insts} {
+    error "candidate output $path/$local is not driven by a new cell"
   }
 }
 foreach inst $created_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSpecial] || [$iterm getIoType] ne "INPUT"} continue
+    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+    if {[$iterm getIoType] ne "INPUT"} continue
     if {[net_driver $net] eq "NULL" && [llength [$net getBTerms]] == 0} {
       error "[$inst getName]/[[$iterm getMTerm] getName] reads the undriven net [$net getName]"
     }
   }
 }
 
+# every arbiter cell that read a candidate in A0 reads a new cell now, through buffers at most; a clone
+# of an A0 candidate cell made by the placement repair would keep the A0 pick on part of the loads
+set pick_inputs 0
+foreach path $arbiter_paths {
+  set arbiter [parse_module [dict get $a0_modules [module_name_for $a0_modules $path]]]
+  set candidate_bits {}
+  foreach cell [dict get $arbiter cells] {
+    lassign $cell type name pins
+    if {$name eq "u_candidates"} {
+      set candidate_bits [expand_bits $arbiter [dict get $pins candidate]]
+    }
+  }
+  foreach assign [dict get $arbiter assigns] {
+    lassign $assign lhs rhs
+    if {$rhs in $candidate_bits} {
+      lappend candidate_bits $lhs
+    }
+  }
+  foreach cell [dict get $arbiter cells] {
+    lassign $cell type name pins
+    if {$name eq "u_candidates"} continue
+    dict for {pin expr} $pins {
+      if {[clean_name $expr] ni $candidate_bits} continue
+      set inst [$block findInst [db_name $path $name]]
+      if {$inst eq "NULL"} {
+        error "A0 cell $path/$name is not in the placed database"
+      }
+      set driver [net_driver [[$inst findITerm $pin] getNet]]
+      while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+      }
+      if {$driver eq "NULL" || [$driver getInst] ni $created_insts} {
+        error "$path/$name/$pin does not read a new candidate cell"
+      }
+      incr pick_inputs
+    }
+  }
+}
+note "pick inputs: $pick_inputs arbiter pins read the new candidates"
+
 set new_flops 0
+set groups [dict create candidates 0 flags 0 {lookup core} 0]
+set core_created {}
 foreach inst $created_insts {
+  set name [$inst getName]
   if {[is_flop [[$inst getMaster] getName]]} {
     incr new_flops
   }
-}
-note "splice: [llength $created_insts] cells created ($new_flops registers), $removed A0 cells removed,\
-  $swept buffers and ties left without loads removed, $kept_flops A0 registers kept, [llength $created_nets] nets created"
-
-set groups [dict create arbiters 0 priority 0 flags 0 {lookup core} 0]
-foreach inst $created_insts {
-  set name [$inst getName]
-  if {[string match "*/u_flags/*" $name]} {
+  if {[string match "*/u_candidates/*" $name]} {
+    dict incr groups candidates
+  } elseif {[string match "*/u_flags/*" $name]} {
     dict incr groups flags
-  } elseif {[string match "*/u_priority/*" $name]} {
-    dict incr groups priority
-  } elseif {[string match "*.u_arbiter/*" $name]} {
-    dict incr groups arbiters
   } else {
     dict incr groups {lookup core}
+    lappend core_created $inst
   }
 }
+set added [expr {[llength $created_insts] - $removed - $swept}]
+note "splice: [llength $created_insts] cells created ($new_flops registers), $removed A0 cells removed,\
+  $swept buffers and ties left without loads removed, [llength $reused_insts] A0 cells reused in the lookup core,\
+  [llength $created_nets] nets created"
 note "created by module: [join [lmap {group count} $groups {string cat "$group $count"}] {, }]"
+note "lookup core, created: [by_master $core_created]"
+note "lookup core, A0 cells reused: [by_master $reused_insts]"
+note "ECO 1 limit of 300 cells: [llength $created_insts] created, $added added after removals"
 
 # seed each new cell at the mean of its placed neighbours, ignoring clock and reset fanout
 set placed [dict create]
@@ -787,6 +909,8 @@ dict for {name where} $before {
 }
 note "repair: $repair_added cells added, $repair_removed removed, $resized_a0 A0 cells and $resized_new new cells resized,\
   $moved_a0 A0 cells moved in all"
+note "ECO 1 with the repair: [expr {[llength $created_insts] + $repair_added}] cells created, [expr {$added + $repair_added - $repair_removed}]\
+  added after removals"
 set repaired_figures [loop_report "after the splice and one setup repair"]
 foreach {key label} {row "row to row" pending "pending to pending" loop "whole loop"} {
   set a0 [dict get $a0_figures $key]

@@ -359,3 +359,180 @@ logic whole, and it must be changed to replace only the cells of the ``u_candida
 instances before it runs on the next placed or routed top. With ECO 1, the bench's
 ``conflict`` run fails on the replay count that A0's round-robin order gives (29 read, 26
 expected), with the previous patch and the rebased one alike.
+
+ECO 1 against the kept boundary on a placed top
+===============================================
+
+The frozen RTL (commit 53c3ec6) was synthesized, floorplanned and placed with the flow's
+own settings and hooks in ``build/eco_freeze/hlu``, using the two flow commands of ``make
+top-place`` with ``WORK_HOME`` set to that folder and ``NUM_CORES=4``. Passing ``TOP_ORFS``
+on make's command line stops the flow's own recursive make (``No rule to make target
+'*xp*_ASAP7*'``), because the quoted cell list is split again there. ``make eco-trial`` with
+``ECO_WORK=build/eco_freeze/eco_work`` gave the counts of the previous section (57,799 and
+57,993 cells). ``make eco1-a0-copy`` copied the placed database (MD5 96033fed) and its
+netlist into ``eco_work/a0_top``.
+
+``make eco1-place-trial`` now changes only what ECO 1 changes against the kept boundary. It
+removes the cells of the eight ``u_candidates`` instances and builds the B0 module's 21
+cells in each, on the nets that the A0 cells used for ``request``, ``open`` and
+``candidate``. The flag input is reached through the B0 arbiter and lookup core, and
+``hlu_replay_flags`` is built whole. The flags read the lost vectors, which have no net in
+A0, since A0 merges them with the reset into the D logic of ``lost_a_q`` and ``lost_b_q``.
+Each B0 cell of that cone is first matched against an A0 cell of the same function on the
+same nets, with interchangeable pins taken in any order. That finds 64 inverters and 15
+AO22, and 33 cells are built. A check then requires each of the 304 arbiter pins that read a
+candidate in A0 to read a new cell, through buffers at most, so that a clone made by
+placement repair cannot keep the A0 pick. Every A0 cell stays locked while the new ones are
+legalised. Timing, the repair round and the control run are as described above.
+
+.. list-table:: Cells of the splice
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Group
+     - Created
+     - Removed
+     - Cells
+   * - ``u_candidates``, eight instances
+     - 168
+     - 64
+     - 32 AOI22, 8 AND4, 64 OA211 and 64 BUFx6f created, 64 AND2x2 removed
+   * - ``hlu_replay_flags``
+     - 74
+     - 0
+     - 16 registers
+   * - Lookup core
+     - 33
+     - 0
+     - 16 AO221x1, 16 BUFx2, 1 AO22x1 (79 A0 cells reused)
+   * - Total
+     - 275
+     - 64
+     - 211 added after removals, no A0 cell moved or resized
+
+ECO 1 creates 275 cells, within the specification's 300. The lookup core takes 17 cells more
+than the trial synthesis counts, because the A0 logic of ``lost_a_q`` and ``lost_b_q``
+stays as placed beside the new lost vectors. The control run removes and rebuilds the same
+64 AND2x2 cells, which placement repair had left unchanged.
+
+::
+
+    splice: 275 cells created (16 registers), 64 A0 cells removed, 0 buffers and ties left
+      without loads removed, 79 A0 cells reused in the lookup core, 211 nets created
+    placement: 275 new cells legalised, at most 2.31 um from their seeds; 0 A0 cells moved
+    repair: 0 cells added, 0 removed, 0 A0 cells and 0 new cells resized, 0 A0 cells moved in all
+
+.. list-table:: Arbitration loop at SS, placement parasitics, run eco-trial on the frozen RTL (slack in ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Path
+     - A0, placed
+     - A0, spliced again
+     - B0, spliced
+     - B0, after one repair
+   * - Row to row
+     - +128.4
+     - +128.4
+     - +122.8
+     - +122.8
+   * - Pending to pending
+     - +264.6
+     - +265.9
+     - +157.7
+     - +157.7
+   * - Whole loop
+     - +126.8
+     - +126.8
+     - +63.9
+     - +63.9
+   * - Flag to loop
+     -
+     -
+     - +84.1
+     - +84.1
+   * - Loop to flag
+     -
+     -
+     - +97.7
+     - +97.7
+   * - Design WNS, TNS
+     - +53.1, 0
+     - +53.2, 0
+     - +53.2, 0
+     - +53.2, 0
+
+The A0 loop misses the 190 ps of R2-1 at placement. It keeps 126.8 ps over all its
+registers and 128.4 ps row to row, on a path from a row register through the row compare,
+the merge and the lane queue to ``core_idle``. The control shows that the method costs
+nothing, so the whole change is ECO 1's: 62.9 ps over the whole loop and 106.9 ps pending to
+pending. On the pick path the candidates module grows from one AND2x2 to four cells, which
+take 147.9 ps against 40.3 ps::
+
+    A0   5   4.0   33.3   40.3  267.4 ^ .../g_bank[6].u_arbiter/u_candidates/_3_/Y (AND2x2_ASAP7_75t_SL)
+    B0   1   1.0   71.1   22.6  246.1 ^ .../g_bank[6].u_arbiter/u_candidates/_16_/Y (AOI22x1_ASAP7_75t_SL)
+         8   5.9   43.1   50.3  296.4 ^ .../g_bank[6].u_arbiter/u_candidates/_17_/Y (AND4x2_ASAP7_75t_SL)
+         1   7.4   54.7   45.5  341.8 ^ .../g_bank[6].u_arbiter/u_candidates/_28_/Y (OA211x2_ASAP7_75t_SL)
+         7   5.8   17.1   29.6  371.4 ^ .../g_bank[6].u_arbiter/u_candidates/_29_/Y (BUFx6f_ASAP7_75t_SL)
+
+Each flag register still drives the 16 inputs of the eight banks through one INVx1 (17.8 fF,
+269 ps slew, 142 ps). B0 closes with 63.9 ps at placement. The repair round finds no path
+below zero against the whole period, so it changes nothing.
+
+The placed A0 loop is short because placement repair never saw the loop's 810 ps
+constraint. The floorplan hook that swaps each flop for its scan twin destroys and creates
+every register, so the exception read from the synthesis constraints loses its objects. The
+constraints that the flow writes after the floorplan keep ``set_max_delay -from 810.0000``,
+and every later stage up to the clock tree reads them with::
+
+    [WARNING STA-0101] object '810.0000' not found.
+    [WARNING STA-0471] no valid objects specified for -from.
+
+The clock-tree hook sources the constraint file again, so the constraints written after the
+tree hold the exception once more. The fix belongs in the flow, by reading the constraints again after the swap. The
+constraints and the flow scripts were not changed here. To show what the constraint is worth,
+one setup repair was run on a copy of the placed database with the flow's constraints read
+afresh and the placement hook's 50 ps margin. The flow then read −63.2 ps against 810 ps, and
++50.0 ps after 329 cells were resized and one buffer was inserted. The splice was repeated on
+that database.
+
+.. list-table:: The same splice after placement repair with the loop at 810 ps (slack in ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - A0, repaired
+     - A0, spliced again
+     - B0, spliced
+   * - Row to row
+     - +240.6
+     - +240.6
+     - +232.0
+   * - Pending to pending
+     - +318.4
+     - +318.8
+     - +197.3
+   * - Whole loop
+     - +240.0
+     - +240.3
+     - +101.1
+   * - Flag to loop
+     -
+     -
+     - +101.1
+   * - Loop to flag
+     -
+     -
+     - +103.1
+   * - Design WNS, TNS
+     - +53.2, 0
+     - +53.2, 0
+     - +53.2, 0
+
+With the constraint in force, A0 keeps 240.0 ps and B0 101.1 ps, and ECO 1 costs 138.9 ps,
+where the flag's INVx1 now starts the worst path. The run folders are
+``build/eco_freeze/eco_work/place`` and ``place_control``, and those of the repaired copy
+``build/eco_freeze/probe/place`` and ``place_control``.
+
+Not checked: scan stitching of the 16 flag registers, the clock tree, hold, routing and
+extraction, the shift mode, and equivalence of the spliced database with the B0 RTL.

@@ -66,8 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 50
 
-# constraints for the hooks, since the flow drops SDC_FILE after synthesis
+# constraints for the hooks, since the flow drops SDC_FILE after synthesis; the loop's limit is applied again
+# once the scan swap has replaced the registers that it names
 export HLU_TOP_SDC = $(SDC_FILE)
+export HLU_LOOP_SDC = $(HLU_FLOW)/sdc/hlu.loop.sdc
 
 # global route: layer capacities set here, where the placer does not see them
 export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_layers.tcl
@@ -78,6 +80,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_layers.tcl
 export SLEW_MARGIN = 15
 export HLU_ECO_SLEW_MARGIN = 15
 export HLU_ECO_HOLD_MARGIN = 5
+export HLU_ECO_DRT_END_ITERATION = 64
 
 # final: the partition's own GDS is merged into the top's
 export ADDITIONAL_GDS = $(HLU_HOME)/build/hlu_bank/results/asap7/hlu_bank/base/6_final.gds

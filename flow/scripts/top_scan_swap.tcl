@@ -34,3 +34,6 @@ if {$left > 0} {
   utl::error FLW 961 "$left flops have no scan twin"
 }
 utl::report "scan: $swapped flops swapped to SDFH"
+
+# the swap replaced the registers that the loop's limit names, which left it without objects
+source $::env(HLU_LOOP_SDC)
