@@ -255,7 +255,8 @@ do not meet at one bank. The bank's round-robin pointer picks the first requeste
 after the pointer, wrapping, and then moves to the lane after the winner. Each
 requester whose row equals the winner's row is merged, and the bank's grant is the
 lookup of that row for all merged lanes. The other requesters stay pending, and each of
-them is one replay event. A slot whose two halves have both been granted, at this edge
+them is one replay event. A bank that an update reserves has no requesters and grants no
+lookup, so its pointer stays where it was and its waiting lanes count no replay. A slot whose two halves have both been granted, at this edge
 or earlier, frees at this edge, and the next queue entry becomes the slot in the
 following cycle. The key broadcast carries, for each lane, the key of the lane's slot
 in the cycle of the grant.
@@ -1147,16 +1148,21 @@ A0 keeps these reserves for B0:
 B0's priority rule lengthens T, so T is derived for both arbitrations and the larger
 value is specified for both steppings.
 
+RTL freeze
+----------
+
+The A0 RTL is frozen at commit 53c3ec6. That commit made the last change that the first
+full pass through the flow called for, the kept module at each bank pick's input, after
+which ECO 1 splices into the placed top as a patch of 275 new cells. From the freeze on,
+a change to A0's logic is made as an ECO on the routed databases, in the same way as the
+B0 changes. Tests may still be added to the bench.
+
 Verification
 ============
 
 An untimed SystemVerilog reference model (``tb/hlu_ref_model.sv``) is written from this
 specification and serves as the testbench's scoreboard. The self-checking testbench is
-also written from the specification, in twelve runs. On the RTL, all 12 runs
-pass. The run ``+test=registers`` fails because it still expects the earlier seed rule
-of `Registers and clock crossings`_, under which seeds moved only while the copied
-LOOKUP_EN was 0. It stands as an open miss until the run is brought up to the current
-rule.
+also written from the specification, in twelve runs, and all 12 pass on the RTL.
 
 Three Murphi models are run by ``make model`` outside CI, at the smallest size at which
 requests collide, and *Lookup core models* gives their sizes, results and what they

@@ -264,6 +264,15 @@ module hlu_tb;
   longint last_accept = -1000;
   longint accept_cycles [$];
   longint done_cycles [$];
+
+  // updates accepted, each holding its bank for one cycle (clear) or two (write) after the handshake
+  typedef struct {
+    longint start;
+    int bank;
+    bit clear;
+  } reservation_t;
+
+  reservation_t reservations [$];
   bit record_done = 0;
   bit latency_strict = 0;
   int latency_max = -1;
@@ -395,6 +404,7 @@ module hlu_tb;
     end else begin
       model.write(cycle, upd_bank, upd_row, upd_way, upd_key, upd_action, inject);
     end
+    reservations.push_back('{start: cycle, bank: int'(upd_bank), clear: upd_clear});
     updates_accepted++;
     last_update = cycle;
   endfunction

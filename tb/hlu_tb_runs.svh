@@ -368,8 +368,20 @@
 
   // The bench's copy of each bank's round-robin pointer, and the replays of a burst of batches offered to an idle
   // unit. Each lookup enters its lane's queue two edges after its request transfer, becomes the slot at once when the
-  // lane's slot is free, and otherwise at the edge where the slot ahead of it frees.
+  // lane's slot is free, and otherwise at the edge where the slot ahead of it frees. A bank that an update holds has
+  // no requesters, so it grants nothing, counts no replay and keeps its pointer.
   int rr_pointer [NUM_BANKS];
+  int held_contests [NUM_BANKS];
+
+  function automatic bit bank_held(int bank, longint now);
+    foreach (reservations[i]) begin
+      if (reservations[i].bank == bank && now > reservations[i].start &&
+          now <= reservations[i].start + (reservations[i].clear ? 1 : 2)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   function automatic int arbitrate(batch_t batches [$], longint accepts [$]);
     int waiting [LANES][$];
@@ -381,6 +393,8 @@
     int winner;
     int lane;
     int half;
+    int first_row;
+    bit contested;
     longint now;
     replays = 0;
     for (int l = 0; l < LANES; l++) begin
@@ -391,6 +405,18 @@
       // grants from the slots of the previous cycle
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         half = (bank >= HALF_BANKS) ? 1 : 0;
+        if (bank_held(bank, now)) begin
+          first_row = -1;
+          contested = 0;
+          for (int l = 0; l < LANES; l++) begin
+            if (slot[l] >= 0 && pending[l][half] && place[l][half].bank == bank) begin
+              contested |= first_row >= 0 && first_row != place[l][half].row;
+              first_row = place[l][half].row;
+            end
+          end
+          held_contests[bank] += contested;
+          continue;
+        end
         winner = -1;
         for (int step = 0; step < LANES; step++) begin
           lane = (rr_pointer[bank] + step) % LANES;
@@ -446,6 +472,7 @@
     int accepted_before;
     accepted_before = batches_accepted;
     accept_cycles.delete();
+    reservations.delete();
     foreach (batches[i]) begin
       batches[i].wait_idle = i == 0;
       send(batches[i]);
@@ -528,6 +555,113 @@
       end
       wait_updates();
       replay_burst(burst, $sformatf("replays of burst %0d served in round-robin order", n));
+    end
+  endtask
+
+  // a key whose bucket in the half of bank lies at (bank, row), and whose other bucket is (other_bank, other_row) in
+  // the other half
+  function automatic key_t key_at(int bank, int row, int other_bank, int other_row);
+    if (bank < HALF_BANKS) begin
+      return make_key(bank, row, other_bank, other_row);
+    end
+    return make_key(other_bank, other_row, bank - HALF_BANKS, row);
+  endfunction
+
+  // a burst offered to an idle unit with one update that arrives offset cycles after the first batch
+  task automatic held_burst(batch_t batches [$], bit clear, int bank, int row, int way, key_t key, action_t action,
+                            int offset, string what);
+    int expected;
+    int accepted_before;
+    longint start;
+    wait_drained();
+    accepted_before = batches_accepted;
+    accept_cycles.delete();
+    reservations.delete();
+    start = cycle + 3;
+    foreach (batches[i]) begin
+      batches[i].not_before = start;
+      send(batches[i]);
+    end
+    queue_update(clear, bank, row, way, key, action, start + offset);
+    wait_drained();
+    if (batches_accepted != accepted_before + batches.size() || accept_cycles.size() != batches.size() ||
+        reservations.size() != 1) begin
+      fail($sformatf("%s: %0d of %0d batches and %0d of 1 update accepted", what, batches_accepted - accepted_before,
+                     batches.size(), reservations.size()));
+      return;
+    end
+    expected = arbitrate(batches, accept_cycles);
+    expect_counter(ADDR_REPLAY, expected, what);
+  endtask
+
+  // Every lane asks one bank at two or three rows while an update holds that bank, so the service order after the
+  // hold shows whether the pointer moved during it. Half of the updates arrive in the first arbitration cycle.
+  task automatic reservation_order(int count);
+    key_t keys [LANES];
+    int rows [3];
+    int bank;
+    int other_bank;
+    int other_row;
+    int half;
+    int offset;
+    int row;
+    int way;
+    bit clear;
+    key_t key;
+    flow_t flow;
+    batch_t burst [$];
+    set_pointers();
+    foreach (held_contests[b]) begin
+      held_contests[b] = 0;
+    end
+    for (int n = 0; n < count; n++) begin
+      bank = n % NUM_BANKS;
+      half = (bank >= HALF_BANKS) ? 1 : 0;
+      other_bank = below(HALF_BANKS);
+      other_row = below(ROWS);
+      rows[0] = below(ROWS);
+      rows[1] = (rows[0] + 1 + below(ROWS - 1)) % ROWS;
+      rows[2] = chance(50) ? rows[below(2)] : below(ROWS);
+      burst.delete();
+      for (int k = 0; k <= (n / NUM_BANKS) % 2; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          row = (lane < 2) ? rows[(lane + k) % 2] : rows[below(3)];
+          keys[lane] = key_at(bank, row, other_bank, other_row);
+          if (chance(30)) begin
+            void'(install(keys[lane]));
+          end
+        end
+        burst.push_back(batch_of(keys));
+      end
+      wait_updates();
+
+      // a write of a burst key into its own bucket, or a clear of a way on one of the rows
+      key = burst[0].keys[KEY_W*below(LANES) +: KEY_W];
+      clear = chance(50) || !place_flow(key, half, flow);
+      if (clear) begin
+        row = rows[below(3)];
+        way = below(NUM_WAYS);
+        for (int i = flows.size() - 1; i >= 0; i--) begin
+          if (flows[i].bank == bank && flows[i].row == row && flows[i].way == way) begin
+            flows.delete(i);
+          end
+        end
+        flow.key = '0;
+        flow.action = '0;
+      end else begin
+        row = flow.row;
+        way = flow.way;
+        flows.push_back(flow);
+      end
+      offset = ((n / NUM_BANKS) % 4 < 2) ? (clear ? 2 : 1 + below(2)) : 1 + below(6);
+      held_burst(burst, clear, bank, row, way, flow.key, flow.action, offset,
+                 $sformatf("replays of burst %0d around a %s of bank %0d, %0d cycles after the first batch", n,
+                           clear ? "clear" : "write", bank, offset));
+    end
+    foreach (held_contests[b]) begin
+      if (held_contests[b] == 0) begin
+        fail($sformatf("no update held bank %0d while lanes at two rows waited for it", b));
+      end
     end
   endtask
 
@@ -631,6 +765,7 @@
     merge_rounds(ROWS - 1, 0);
     merge_rounds(0, ROWS - 1);
     replay_order(48);
+    reservation_order(96);
   endtask
 
   // writes, clears, read-modify-write, back-to-back updates, visibility and moves
