@@ -8,6 +8,9 @@ TOP_VIEWS := $(TOP_ROOT)/build/hlu_bank/views
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# the detailed router alone takes 12 threads, and only one routing of the top fits in memory at a time
+TOP_ROUTE_CORES := 12
+
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/hlu/config.mk \
 	WORK_HOME=$(TOP_WORK) \
@@ -49,13 +52,18 @@ top-grt: top-views
 top-route: top-views
 	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_ROUTE_CORES)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 
 # timing ECO on the routed database, which it replaces
 top-eco: top-views
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-route
+	rm -f $(TOP_WORK)/reports/asap7/hlu/base/5_eco.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+		HLU_ECO_ODB=5_route_pre_eco.odb HLU_ECO_SPEF=5_eco_before.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_after.spef
 
 # fill, extraction, final report and GDS
 top-final: top-views

@@ -8,7 +8,6 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 set report_file $::env(REPORTS_DIR)/5_eco.rpt
-close [open $report_file w]
 
 proc eco_note {text} {
   global report_file
@@ -27,18 +26,34 @@ proc eco_slack {label} {
   }
 }
 
-# extraction, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+# Parasitics come from a session of their own. After extract_parasitics in this session, the router's first
+# pass on the partition rose to 811,510 violations and stopped on broken wires; from a SPEF read here, it
+# ended the same pass with 242 and converged.
 read_spef -corner slow $::env(RESULTS_DIR)/5_eco_before.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_eco_before.spef
 eco_slack "before"
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 
 set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
 }
 
 remove_fillers
@@ -71,8 +86,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# every net on a changed cell is routed again
+# every net on a changed cell, and every net whose pins changed, is routed again
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
@@ -94,9 +116,12 @@ foreach net [dict values $touched] {
 eco_note "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(HLU_ECO_DRT_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "nets left unrouted after the ECO"
@@ -104,12 +129,5 @@ if {![design_is_routed]} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-# the result, timed again on its own extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_after.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_eco_after.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_eco_after.spef
-eco_slack "after"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,84 @@
+=====================================================
+top-r1: global route of top-c2 without the flow's repair
+=====================================================
+
+The first route of the top, from the clock tree of run top-c2 (``build/hlu``), with the flow's
+repair after global routing skipped (``SKIP_INCREMENTAL_REPAIR = 1``), since that repair had
+run for over 8 minutes per 16,000 of the 82,000 nets in the stage before. Global routing
+converged with no overflow in 25 minutes::
+
+    Total         20511124       4650362           22.67%             0 /  0 /  0
+    5_1_grt                         1506           5160 a43606bd1e7b611629a3
+
+Timing on global-route parasitics
+=================================
+
+The database was read with the functional constraints as sign-off reads them, with the tree
+built (``::clock_tree_built``) and propagated clocks, at both corners::
+
+    SUMMARY setup -102.1 hold -162.2 slew 4650 cap 138
+
+Two causes stood out.
+
+- The tree had been built and balanced with clock wires estimated on M5
+  (``set_wire_rc -clock -layer M5``), but global routing put leaf and tap nets on M2 and M3.
+  Seventeen leaves of the register tree span over 100 um of half-perimeter, since the
+  builder leaves a few sinks outside its 50 um clusters. One of them,
+  ``clknet_leaf_287_clk_regs``, serves 13 registers of ``gen_feed[0]`` at x = 160 um and
+  seven of ``gen_feed[1]`` at x = 305 um. Its far register saw 157 ps of wire delay and a
+  473 ps clock slew, 247 ps later than its neighbour on the next leaf, so the scan hop
+  between them failed hold by 162 ps at FF::
+
+      clknet_leaf_287_clk_regs (net)
+                 472.9  157.4  607.6 ^ gen_feed[0].u_feed/key_q[590]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -162.2   slack (VIOLATED)
+
+- Long data nets took the same low layers. The worst setup path, from the update port's
+  ``wr_action[27]`` to ``gen_feed[0]``, crossed three repeaters with 120 to 270 ps of wire
+  delay each and a 297 ps slew at its end (-102.1 ps). 4,650 pins were over their slew
+  limit, where the placement estimates had shown few.
+
+Detailed routing
+================
+
+Detailed routing was started on this database to see the router's behaviour at the top. It
+was killed by the system 23 minutes in, in its first pass at 30%, with 20.6 GB in use, while
+two trial runs of about 10 GB each ran beside it. The machine's 47 GB hold one routing of the
+top and little else.
+
+Changes for the next route
+==========================
+
+- Clock nets are routed on M4 to M7 (``set_routing_layers -clock M4-M7`` in
+  ``flow/scripts/top_route_layers.tcl``), where the tree's estimate put them.
+- The flow's repair after global routing runs again, with a slew margin of 15% for every
+  repair (``SLEW_MARGIN``), as the partition needed.
+- Only one detailed route of the top runs at a time.
+
+Not done: the long leaves themselves were not split, and the scan chains were not reordered
+to follow the leaves.
+
+ECO stage on the partition's routed database
+============================================
+
+The scripted ECO stage for the routed top (``make top-eco``: ``flow/scripts/top_eco_extract.tcl``,
+then ``flow/scripts/top_eco.tcl``, then the extraction again) was first run on a copy of the
+partition's routed database of run bank-r6 (``5_route.odb``), with the partition's
+configuration, 3 threads and a slew margin of 15%. Repair added three slew buffers and one hold
+buffer; 19,633 cells stayed locked through legalisation, and eight nets were routed again.
+
+With ``extract_parasitics`` run in the same session as the router, the router's first pass
+climbed to 811,510 violations over the whole partition, and the session ended on broken wires
+(``checkConnectivity break``, then a segmentation fault). With the parasitics written by a
+session of their own and read as SPEF, the first pass ended with 242 violations, and the router
+converged to none in its fourth pass::
+
+    before: setup 7.4 ps, hold 4.7 ps, 0 pins over their slew limit
+    [INFO DRT-0199]   Number of violations = 242.
+    [INFO DRT-0199]   Number of violations = 112.
+    [INFO DRT-0199]   Number of violations = 112.
+    [INFO DRT-0199]   Number of violations = 0.
+    5_route.odb: setup 7.5 ps, hold 5.2 ps, 0 pins over their slew limit
+
+The stage took 34 minutes for four cells, while other runs shared the machine, since the
+router's passes visit the whole block. It has not yet run on the top.
