@@ -77,7 +77,7 @@ bank-views:
 		mv $(BANK_RESULTS)/hlu_bank_$$corner.lib $(BANK_VIEWS_NEW)/ || exit 1; \
 	done
 	mv $(BANK_RESULTS)/hlu_bank.lef $(BANK_VIEWS_NEW)/
-	HLU_BANK_VIEWS_NEW=$(BANK_VIEWS_NEW) $(BANK_ORFS) run RUN_SCRIPT=$(HLU_ROOT)/flow/scripts/hlu_bank_views_check.tcl \
+	HLU_VIEWS_NEW=$(BANK_VIEWS_NEW) $(BANK_ORFS) run RUN_SCRIPT=$(HLU_ROOT)/flow/scripts/views_check.tcl \
 		RUN_LOG_NAME_STEM=views_check
 	mkdir -p $(BANK_VIEWS)
 	mv $(BANK_VIEWS_NEW)/* $(BANK_VIEWS)/

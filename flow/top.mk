@@ -17,7 +17,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-image
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-handoff top-image
 
 top-views:
 	@for view in hlu_bank.lef hlu_bank_slow.lib hlu_bank_fast.lib; do \
@@ -70,6 +70,29 @@ top-final: top-views
 	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-route
 	$(TOP_ORFS) do-final
 	$(TOP_ORFS) do-gds
+
+# hand-off views of the routed top, one session a corner, from the final database and its parasitics, with
+# the constraints less their driving cells; written and checked aside, then moved in together with the
+# netlist, parasitics and constraints
+TOP_HANDOFF := $(TOP_WORK)/handoff
+
+top-handoff: top-views
+	test -f $(TOP_RESULTS)/6_final.odb || $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-final
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(TOP_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(TOP_RESULTS)/6_views.spef
+	rm -rf $(TOP_HANDOFF).new
+	mkdir -p $(TOP_HANDOFF).new
+	for corner in slow fast typical; do \
+		$(TOP_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
+		mv $(TOP_RESULTS)/hlu_$$corner.lib $(TOP_HANDOFF).new/ || exit 1; \
+	done
+	mv $(TOP_RESULTS)/hlu.lef $(TOP_HANDOFF).new/
+	HLU_VIEWS_NEW=$(TOP_HANDOFF).new $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views_check.tcl \
+		RUN_LOG_NAME_STEM=views_check
+	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF).new/
+	rm -rf $(TOP_HANDOFF)
+	mv $(TOP_HANDOFF).new $(TOP_HANDOFF)
 
 top-image:
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen HLU_TOP_ODB=$(TOP_RESULTS)/3_place.odb \

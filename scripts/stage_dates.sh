@@ -18,7 +18,7 @@ stamps=$work/stamps
 case $level in
     hlu_bank)
         synth_inputs="rtl/*.sv flow/hlu_bank/config.mk flow/sdc/hlu_bank.*.sdc flow/flow.mk"
-        layout_inputs="flow/pins/hlu_bank_pins.csv flow/scripts/hlu_bank_*.tcl"
+        layout_inputs="flow/pins/hlu_bank_pins.csv flow/scripts/hlu_bank_*.tcl flow/scripts/views_check.tcl"
         ;;
     hlu)
         synth_inputs="rtl/*.sv flow/hlu/config.mk flow/sdc/hlu.*.sdc flow/top.mk ${VIEWS:-build/hlu_bank/views}/*"

@@ -29,6 +29,9 @@ export ADDITIONAL_LIBS = $(HLU_BANK_VIEWS)/hlu_bank_slow.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HLU_BANK_VIEWS)/hlu_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HLU_BANK_VIEWS)/hlu_bank_fast.lib
+# the typical view serves only the hand-off views; RVT holds the ports' driving cell
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(HLU_BANK_VIEWS)/hlu_bank_typical.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(HLU_FLOW)/scripts/top_outline.tcl

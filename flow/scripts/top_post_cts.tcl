@@ -4,6 +4,7 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] top_cts_leaves.tcl]
 source [file join [file dirname [info script]] top_cts_balance.tcl]
 
 # port budgets follow the balanced tree, whose registers the trunk below only shifts as a whole; the

@@ -1,6 +1,7 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
-set folder $::env(HLU_BANK_VIEWS_NEW)
+set folder $::env(HLU_VIEWS_NEW)
+set level [$block getName]
 set failures {}
 
 proc hlu_read {path} {
@@ -16,7 +17,7 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
 # abstract: outline and pins of the final database
-set lef [hlu_read $folder/hlu_bank.lef]
+set lef [hlu_read $folder/$level.lef]
 if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> width height]
     || abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
   lappend failures "lef: outline is not the die's $die_width x $die_height"
@@ -29,7 +30,7 @@ if {$lef_pins ne $ports} {
 # timing views: each at its own corner, with the clock-to-output of that corner
 set previous 0.0
 foreach {corner voltage} {fast 0.77 typical 0.70 slow 0.63} {
-  set lib [hlu_read $folder/hlu_bank_$corner.lib]
+  set lib [hlu_read $folder/${level}_$corner.lib]
   if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $lib -> nominal] || abs($nominal - $voltage) > 0.001} {
     lappend failures "$corner: not characterized at $voltage V"
   }
