@@ -11,7 +11,8 @@ JOBS ?= 4
 	ci-bank-scan-case ci-bank-scan-bad scan-flush-bank scan-flush-bank-bad scan-flush-top top-floorplan-check \
 	top-floorplan-check-bad ci-bank-early ci-top-early model signoff clean
 .PHONY: signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 floorplan-bank floorplan-top vt-share vt-share-bank \
-	vt-share-top vt-share-bad flat-timing port-skew flat-timing-bad port-skew-bad flat-timing-placed reset-x reset-x-bad
+	vt-share-top vt-share-bad flat-timing port-skew flat-timing-bad port-skew-bad flat-timing-placed reset-x reset-x-bad \
+	formal-pair formal-pair-bad
 
 all: bench
 
@@ -109,7 +110,23 @@ ci-top-early: bank-abstract
 	$(MAKE) --no-print-directory top-synth TOP_WORK=$(CI_TOP_WORK)
 	$(SIGNOFF) run signoff/hlu.toml -j $(JOBS) --early $(CI_TOP_WORK)/results/asap7/hlu/base/1_2_yosys.v --out $(BUILD)/ci/early_top
 
+# with PARITY_EN set, a key row whose valid pair is broken never matches, proved on the partition's RTL
+FORMAL_OUT := $(BUILD)/formal
+
+formal-pair:
+	WORK=$(FORMAL_OUT)/valid_pair tests/formal/valid_pair.sh
+
+# the same proof on a copy of hlu_bank_parity without the valid-pair term; only the proof's counterexample fails
+# this target, so a copy that does not elaborate shows up in CI as a bad input that passed
+formal-pair-bad:
+	mkdir -p $(FORMAL_OUT)
+	sed "s/~(row\[VALID_BIT\] ^ row\[NOT_VALID_BIT\])/1'b0/" rtl/hlu_bank_parity.sv > $(FORMAL_OUT)/hlu_bank_parity.sv
+	PARITY_RTL=$(FORMAL_OUT)/hlu_bank_parity.sv WORK=$(FORMAL_OUT)/valid_pair_bad tests/formal/valid_pair.sh \
+		| tee $(FORMAL_OUT)/valid_pair_bad.log
+	! grep -q '^FAIL valid pair: way [0-3] matches' $(FORMAL_OUT)/valid_pair_bad.log
+
 CI_STEPS := hash ci-bench-bank ci-bench-top ci-mutants-bank ci-mutants-top ci-coverage-bank ci-coverage-top \
+	formal-pair fails:formal-pair-bad \
 	bank-ci-place bank-place ci-bank-floorplan fails:ci-bank-floorplan-bad \
 	ci-bank-scan-case fails:ci-bank-scan-bad scan-flush-bank fails:scan-flush-bank-bad ci-bank-early ci-top-early
 

@@ -72,10 +72,16 @@ come from a second review of the revised plan. Bench runs are named by their
      - Bit 127 holds the complement of the valid bit, and a broken pair counts as bad
        parity. PARITY_INJECT lets the bench store bad parity through the ports.
      - ``+test=parity`` (injected byte-parity errors in every way of every bank, read
-       by all lanes, with the miss, PARITY_COUNT and good duplicates checked). A
-       mutant of the valid-pair check survives the bench, because the pair cannot be
-       broken through the ports. planned: formal check on ``hlu_way_match`` that a row
-       with a broken valid pair never matches while PARITY_EN is set.
+       by all lanes, with the miss, PARITY_COUNT and good duplicates checked). The
+       valid pair cannot be broken through the ports, so a mutant of its check
+       survives the bench. ``make formal-pair`` proves with the Yosys SAT solver, on
+       ``hlu_bank`` with its key macros, clock gates and registers cut, that no lane's
+       ``match`` of a way is set while ``parity_en_q`` is set and bits 112 and 127 of
+       that way's row are equal, for every lane key and every other bit of the row.
+       The proof is stated on the partition because the pair is checked in
+       ``hlu_bank_parity`` and joined to the match in ``hlu_bank``.
+       ``make formal-pair-bad`` runs it on a copy of ``hlu_bank_parity`` without the
+       pair term, which is that mutant, and fails with a counterexample.
    * - DR-6
      - A lookup reads bucket B before a move's write and bucket A after the move's
        clear, so a flow present throughout misses in both.

@@ -58,6 +58,25 @@ Changes for the next route
 Not done: the long leaves themselves were not split, and the scan chains were not reordered
 to follow the leaves.
 
+Global route with the flow's repair (stopped)
+=============================================
+
+The same clock tree was routed again (``build/hlu_c3``) with clock nets set to M4 to M7 and the
+flow's repair after global routing, at a slew margin of 15%. Repair of slew took 52 minutes::
+
+    [INFO RSZ-0034] Found 5490 slew violations.
+    [INFO RSZ-0039] Resized 3185 instances.
+    [INFO RSZ-0038] Inserted 2573 buffers in 2898 nets.
+
+Setup repair left 93 of 269 endpoints failing. Its worst, at -332 ps, is the enable of the
+configuration copy's clock gate, reached from ``scan_mode``, which the clock tree's copy of the
+constraints still leaves free in the flow (sign-off holds it). Hold repair then found 4,897
+endpoints with the same worst one as before, the far register of ``clknet_leaf_287_clk_regs``
+at -160 ps. In 15 minutes and 140 passes it took total hold slack only from -93.1 to -86.1 ns,
+without the delay cells, which the flow keeps out of repair. The run was stopped there, since
+hold at global route is set by the tree's long leaves, which repair cannot reach. Whether
+global routing put the clock nets on M4 to M7 was not read.
+
 ECO stage on the partition's routed database
 ============================================
 
