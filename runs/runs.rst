@@ -183,3 +183,39 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - not run
      - 14,543
+   * - `top-r1 <top-r1.rst>`_
+     - hlu
+     - global route of top-c2 without the flow's repair (0 overflow); detailed route
+     - -102.1 (global-route parasitics, sign-off constraints, propagated clocks)
+     - not read
+     - -162.2 (global-route parasitics)
+     - 0
+     - see the record
+     - not read
+   * - `top-r1 <top-r1.rst>`_ (``build/hlu_c3``)
+     - hlu
+     - global route of top-c2 with the flow's repair, stopped in hold repair
+     - -332.0 (flow's constraints, ``scan_mode`` path)
+     - -84,825 (flow's constraints)
+     - -141.3 (global-route parasitics, 4,897 endpoints)
+     - 0
+     - not run
+     - not read
+   * - `eco-trial <eco-trial.rst>`_ (frozen RTL)
+     - hlu (placed top of commit 53c3ec6)
+     - placement, ECO 1 spliced into the kept boundary, one setup repair
+     - +53.1 A0, +53.2 B0
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `make-signoff-1 <make-signoff-1.rst>`_
+     - both
+     - clean checkout of 53c3ec6: partition to GDS and sign-off, top through its clock tree
+     - partition sign-off met setup
+     - 0
+     - -2.5 (partition, two SRAM address pins)
+     - not read
+     - partition sign-off DRC clean
+     - not read
