@@ -10,6 +10,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # the detailed router alone takes 12 threads, and only one routing of the top fits in memory at a time
 TOP_ROUTE_CORES := 12
+# the router's passes; fewer give a routed database with its violations left in, to read them early
+TOP_ROUTE_ITERATIONS ?= 64
 
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/hlu/config.mk \
@@ -52,7 +54,8 @@ top-grt: top-views
 top-route: top-views
 	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_ROUTE_CORES) \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 
 # timing ECO on the routed database, which it replaces
