@@ -41,27 +41,39 @@ Two causes stood out.
 Detailed routing
 ================
 
-Detailed routing was started on this database to see the router's behaviour at the top. It
-was killed by the system 23 minutes in, in its first pass at 30%, with 20.6 GB in use, while
-two trial runs of about 10 GB each ran beside it. The machine's 47 GB hold one routing of the
-top and little else.
+Detailed routing was started on this database to see the router's behaviour at the top. The
+first attempt was killed by the system 23 minutes in, with 20.6 GB in use, while two trial runs
+of about 10 GB each ran beside it; the machine's 47 GB hold one routing of the top and little
+else. The second, at 12 threads and alone, had 58,946 violations after its first pass (52
+minutes) and was still in its second pass an hour later, so it was stopped. The third ran two
+passes only (``TOP_ROUTE_ITERATIONS=1``, antenna repair skipped) to give a routed database with
+its violations left in, in 91 minutes and 31.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 58946.
+    [INFO DRT-0199]   Number of violations = 16742.
+    5_2_route                       5463          31533 9dfbb9aa8f4ff18b5728
+
+The violations left are end-of-line keep-outs (7,021), metal spacing (3,140), shorts (2,619),
+end-of-line spacing (1,638) and cut spacing (1,023), on M2 (5,343), M3 (4,851) and M4 (4,568).
+Nearly all lie between y = 200 and 300 um, in the band over the partitions' north edges, where
+the partitions' pins are reached and the feed registers sit. Several shorts join feed nets to
+VSS on M4 at the partitions' edge.
 
 Changes for the next route
 ==========================
 
-- Clock nets are routed on M4 to M7 (``set_routing_layers -clock M4-M7`` in
-  ``flow/scripts/top_route_layers.tcl``), where the tree's estimate put them.
 - The flow's repair after global routing runs again, with a slew margin of 15% for every
   repair (``SLEW_MARGIN``), as the partition needed.
 - Only one detailed route of the top runs at a time.
-
-Not done: the long leaves themselves were not split, and the scan chains were not reordered
-to follow the leaves.
+- Clock nets were first set to M4 to M7 for global routing. That changed nothing: the router
+  keeps that range, which the platform already sets, for clock nets that drive no register, and
+  routes every leaf net on the signal layers (run top-c3 read the guides). The setting was taken
+  out again. Short leaves are the remedy, and run top-c3 bounds them.
 
 Global route with the flow's repair (stopped)
 =============================================
 
-The same clock tree was routed again (``build/hlu_c3``) with clock nets set to M4 to M7 and the
+The same clock tree was routed again (``build/hlu_c3``) with the clock-layer setting and the
 flow's repair after global routing, at a slew margin of 15%. Repair of slew took 52 minutes::
 
     [INFO RSZ-0034] Found 5490 slew violations.
@@ -74,8 +86,7 @@ constraints still leaves free in the flow (sign-off holds it). Hold repair then 
 endpoints with the same worst one as before, the far register of ``clknet_leaf_287_clk_regs``
 at -160 ps. In 15 minutes and 140 passes it took total hold slack only from -93.1 to -86.1 ns,
 without the delay cells, which the flow keeps out of repair. The run was stopped there, since
-hold at global route is set by the tree's long leaves, which repair cannot reach. Whether
-global routing put the clock nets on M4 to M7 was not read.
+hold at global route is set by the tree's long leaves, which repair cannot reach.
 
 ECO stage on the partition's routed database
 ============================================

@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_cts_leaves.tcl]
 source [file join [file dirname [info script]] top_cts_balance.tcl]
+source [file join [file dirname [info script]] top_scan_reorder.tcl]
 
 # port budgets follow the balanced tree, whose registers the trunk below only shifts as a whole; the
 # constraints are read once, since a port delay that has a reference pin cannot be replaced

@@ -5,6 +5,3 @@
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# the tree was built and balanced with its wires estimated on M5; left on the signal layers, GR put leaf and
-# tap nets on M2 and M3, where a 150 um leaf added 157 ps of wire delay and 470 ps of slew at its far register
-set_routing_layers -signal M2-M7 -clock M4-M7
