@@ -219,3 +219,12 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - not read
      - partition sign-off DRC clean
      - not read
+   * - `top-c3 <top-c3.rst>`_
+     - hlu (placed top of commit 53c3ec6)
+     - clock tree with bounded leaves and chains stitched leaf by leaf; global route (0 overflow)
+     - -50.1 placed, -80.1 on global-route parasitics
+     - -83.3 placed, -460.6 global route
+     - +10.0 placed, -156.6 global route
+     - 0
+     - not run
+     - not read
