@@ -59,6 +59,12 @@ Nearly all lie between y = 200 and 300 um, in the band over the partitions' nort
 the partitions' pins are reached and the feed registers sit. Several shorts join feed nets to
 VSS on M4 at the partitions' edge.
 
+.. image:: hlu_routed.png
+
+The picture is the top after the two passes (``flow/scripts/top_image.tcl`` on ``6_final.odb``):
+the wiring of the band spreads from the request and result pins at the middle of the north edge
+to every partition's pins along the band's south side.
+
 Changes for the next route
 ==========================
 

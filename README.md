@@ -11,7 +11,8 @@ partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight ti
 
 The picture is the routed partition (run bank-r6): four key macros in mirrored columns beside
 the compare column, the value macro upright at the south end, and the pins on the north edge.
-The top's placement (run top-p6) is in `runs/hlu_placed.png`.
+The top's placement (run top-p6) is in `runs/hlu_placed.png`, and its dirty route (run top-r1) in
+`runs/hlu_routed.png`.
 
 ## Status
 
