@@ -31,6 +31,34 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are synchronised in each clock domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.idle_q", "u_control.sweep_done_q", "u_control.u_cfg_copy.ack_q", "u_control.u_cfg_copy.need_cfg",
+  "u_control.u_cfg_copy.request_q", "u_control.u_core_cfg.seed_pending", "u_control.u_counter_read.ack_q",
+  "u_control.u_counter_read.request_q"]
+reason = "status flags, and the request and acknowledge levels of the configuration copy and the counter read, each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_reset_tree.core_up_q"]
+reason = "the core's out-of-reset flag, synchronised into the pclk domain, where it clears and blocks the injection arm"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cfg_copy.hold_ctrl", "u_control.u_cfg_copy.hold_arm", "u_control.u_cfg_copy.hold_seed_a",
+  "u_control.u_cfg_copy.hold_seed_b"]
+reason = "configuration held in the pclk domain from the request until the acknowledge; the core loads it when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_counter_read.select_q"]
+reason = "the counter select is held from the read request until its acknowledge; the core uses it when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_counter_read.snapshot"]
+reason = "the counter snapshot is held from the core's acknowledge until the next request; prdata takes it when the synchronised acknowledge arrives"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
