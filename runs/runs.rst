@@ -228,3 +228,12 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - not run
      - not read
+   * - `top-s1 <top-s1.rst>`_
+     - hlu
+     - full sign-off of top-r1 (dirty GDS), commit d4326f6
+     - -156.4
+     - -2,758 (63 endpoints)
+     - -142.4 (3,934 endpoints)
+     - 0
+     - 16,742 router violations; 926 shorts in LVS
+     - not read

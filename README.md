@@ -21,8 +21,10 @@ hand-off views and is signed off: `signoff run signoff/hlu_bank.toml` ends SIGNO
 bank-s1, repeated on commit d4326f6 with the same figures). The top `hlu` has reached GDS, but
 dirty: its detailed routing ran two passes only and left 16,742 router violations, nearly all in
 the band over the partitions' north edges, and on global-route parasitics after its clock tree
-hold reads -162 ps and setup -102 ps (run top-r1). The top's full sign-off on that layout was
-still running when this was written. A new clock tree with bounded leaves and scan chains that
+hold reads -162 ps and setup -102 ps (run top-r1). The top's first full sign-off on that layout
+(run top-s1) passes equivalence, the bench, gate-level simulation, IR drop and the constraint
+checks, and fails slack, electrical limits, clocks, LVS (the router's shorts) and the partition's
+abstract; its DRC check was still running when this was written. A new clock tree with bounded leaves and scan chains that
 follow them (run top-c3) cuts the tree's delay cells from 9,864 to 3,951 but still misses hold
 at global route, now on a few upper clock nets that detour.
 
@@ -85,8 +87,9 @@ current RTL.
 - The top's detailed routing does not converge in reasonable time on the present tree: 58,946
   violations after the first pass and 16,742 after the second, in the band over the partitions'
   north edges, where shorts to VSS on M4 also appear. The GDS of run top-r1 carries them.
-- The top's sign-off on the layout of run top-r1, its hand-off views (`make top-handoff`) and the
-  ECO stage on the routed top (`make top-eco`, so far run only on a copy of the partition).
+- The top's sign-off (run top-s1, misses listed in `signoff/pending`), its hand-off views (`make
+  top-handoff`) and the ECO stage on the routed top (`make top-eco`, so far run only on a copy of
+  the partition).
 - The partition rebuilt from a clean checkout misses hold by 2.5 ps at two SRAM address pins
   (run make-signoff-1), so the signed-off partition is the one of run bank-r6. The SRAM inputs
   need a larger hold margin in the flow.
