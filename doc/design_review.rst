@@ -51,8 +51,8 @@ come from a second review of the revised plan. Bench runs are named by their
        no control output is unknown after both resets, and the same harness fails on
        a clock gate without its reset term (``make reset-x-bad``). Sign-off gate-level
        simulation of every bench run from all-ones and random starts passes on the
-       partition's synthesized and routed netlists (run bank-s1). planned: the
-       same on the top's netlists.
+       partition's synthesized and routed netlists (run bank-s1) and on the top's
+       routed netlist, 24 of 24 (run top-s1).
    * - DR-4
      - Stitching by location joins a synchroniser's first stage to an unrelated flop,
        or ends a chain on a first stage, and the crossings check fails after layout.
@@ -63,7 +63,10 @@ come from a second review of the revised plan. Bench runs are named by their
      - CI scan check (``scripts/check_floorplan.tcl``) on the partition, and the same
        check on the top's placed database (``make top-floorplan-check``). It fails a
        first stage that is not followed at once by its second stage or that ends a
-       chain. planned: crossings check of the first full sign-off run.
+       chain. Sign-off's crossings check on the routed top passes 8 of 8 once the top's
+       crossings are named (``--only crossings`` on the layout of run top-s1). The
+       chains stitched again leaf by leaf after the tree (run top-c3) are not checked
+       yet.
    * - DR-5
      - The valid bit is not covered by parity. A cleared row keeps its key and good
        byte parity, so one upset of the valid bit gives a silent hit with a stale
