@@ -82,7 +82,7 @@ parasitics of both levels, on commit ac3d1df::
 Flat timing, with every partition's netlist and parasitics under its instance, shows what the
 partitions' views hide: the partitions' registers are clocked 621 to 741 ps at SS, against a mean
 of 599 ps for the band's registers, so the port registers of six partitions are 84 to 135 ps
-from the band's mean (limit 50 ps) and setup into partitions 3 to 7 misses by up to 577 ps::
+from the band's mean (limit 50 ps) and setup into partitions 2 to 7 misses by up to 577 ps::
 
     group                  check    worst_ps       tns_ps  violators
     hlu                    setup      -156.4      -3727.1         79

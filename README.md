@@ -22,14 +22,16 @@ bank-s1, repeated on commit d4326f6 with the same figures). The top `hlu` has re
 dirty: its detailed routing ran two passes only and left 16,742 router violations, nearly all in
 the band over the partitions' north edges, and on global-route parasitics after its clock tree
 hold reads -162 ps and setup -102 ps (run top-r1). The top's first full sign-off on that layout
-(run top-s1) passes equivalence, the bench, gate-level simulation, IR drop and the constraint
-checks, and fails slack, electrical limits, clocks, LVS (the router's shorts) and the partition's
-abstract; its DRC check was still running when this was written. A new clock tree with bounded leaves and scan chains that
+(run top-s1) ends SIGNOFF FAIL with 20 checks passed: equivalence, the bench, gate-level
+simulation, IR drop and the constraint checks pass, while slack, electrical limits, clocks, LVS,
+DRC and routing (the router's leftovers) and the partition's abstract fail, as listed in
+`signoff/pending`. The project's own scripts ran on the routed levels through `make signoff`, and
+flat timing shows the partitions clocked up to 142 ps after the band. A new clock tree with bounded leaves and scan chains that
 follow them (run top-c3) cuts the tree's delay cells from 9,864 to 3,951 but still misses hold
 at global route, now on a few upper clock nets that detour.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This table was
-written at commit 3947cf4. The top's placed and routed databases come from the RTL of commit
+written at commit 2f70913. The top's placed and routed databases come from the RTL of commit
 d4326f6, before the freeze, which differs from the frozen RTL only by the kept module
 `hlu_bank_candidates` (run eco-trial). The partition's netlist was synthesized before the hash
 package was rewritten as flat vectors, and sign-off's equivalence check proves it against the
@@ -38,17 +40,17 @@ current RTL.
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +4.3 ps, TNS 0 | bank-s1 |
-| same, top level | -102.1 ps on global-route parasitics after the clock tree of top-c2 (placed +60.5 ps, -45.8 ps after the tree on placement parasitics); -80.1 ps with the tree of top-c3 | top-p6, top-c2, top-r1, top-c3 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +0.25 ps; top: -162.2 ps on global-route parasitics (+9.0 ps on placement parasitics, with 9,817 delay cells); -156.6 ps with the tree of top-c3 (3,951 delay cells) | bank-s1, top-c2, top-r1, top-c3 |
+| same, top level | sign-off of the dirty layout: setup WNS -156.4 ps, 63 endpoints; -102.1 ps on global-route parasitics after the clock tree of top-c2 (placed +60.5 ps, -45.8 ps after the tree on placement parasitics); -80.1 ps with the tree of top-c3 | top-s1, top-p6, top-c2, top-r1, top-c3 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +0.25 ps; top sign-off: -142.4 ps, 3,934 endpoints; top: -162.2 ps on global-route parasitics (+9.0 ps on placement parasitics, with 9,817 delay cells); -156.6 ps with the tree of top-c3 (3,951 delay cells) | bank-s1, top-s1, top-c2, top-r1, top-c3 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit (fixed in the flow since); +240.0 ps once repaired to it | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.33 cycles (`FIGURE batch_cycles`) | bench, workload run |
-| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 23.1% of the top's placed cells | bank-r6, top-p6 |
+| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.69% of the top's routed cells | bank-r6, top-s1 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p6 floorplan |
 | clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps | bank-r6 |
-| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top not analysed | bank-r6 |
+| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.81% (sign-off, static, supplies at the 104 pin shapes on M9) | bank-r6, top-s1 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
 | mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
 | coverage 90% of lines and branches | hlu_bank 100% and 100%; top 99.7% and 99.6% | CI |
@@ -95,8 +97,10 @@ current RTL.
   need a larger hold margin in the flow.
 - The loop's 810 ps limit now survives the scan swap in the flow's constraints; no placement has
   run with it yet.
-- The project's flat timing, port-skew and SLVT scripts have run only on placed data and on the
-  partition; they wait for the top's routed netlist.
+- Flat timing and port skew across the levels fail on the routed top (run top-s1): the partition
+  trunk, balanced on placement estimates, clocks the partitions 22 to 142 ps after the band.
+- `make signoff` has not yet run end to end on one commit: the clean rebuild stopped in the top's
+  global route (make-signoff-1), and the scripts ran separately on the routed levels (top-s1).
 - Each top stage reuses the database of the stage before when it exists, rather than comparing
   the content of its inputs as the partition's stages do.
 - The four-state reset run reads the RTL through Yosys, because Icarus 13 does not compile some
