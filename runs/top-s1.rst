@@ -94,3 +94,17 @@ from the band's mean (limit 50 ps) and setup into partitions 2 to 7 misses by up
 The partition trunk was balanced on placement estimates; its taps run up to 266 um from their
 buffers to the partitions' clock pins, and routed they arrive far later. The trunk has to be
 balanced again on routed parasitics, or its taps placed at the pins.
+
+Hand-off views
+==============
+
+``make top-handoff`` wrote the top's LEF and its Liberty views, one session a corner, from the same
+final database, and the views check passed::
+
+    views: fast at 0.77 V, longest clock-to-output 801.6 ps, 1559 pins
+    views: typical at 0.70 V, longest clock-to-output 1012.6 ps, 1559 pins
+    views: slow at 0.63 V, longest clock-to-output 1393.4 ps, 1559 pins
+    views check: passed
+
+The clock-to-output figures carry the top's clock insertion of about 600 ps and the dirty route,
+so these views show that the target works, not what an integrator can use.

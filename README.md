@@ -89,9 +89,9 @@ current RTL.
 - The top's detailed routing does not converge in reasonable time on the present tree: 58,946
   violations after the first pass and 16,742 after the second, in the band over the partitions'
   north edges, where shorts to VSS on M4 also appear. The GDS of run top-r1 carries them.
-- The top's sign-off (run top-s1, misses listed in `signoff/pending`), its hand-off views (`make
-  top-handoff`) and the ECO stage on the routed top (`make top-eco`, so far run only on a copy of
-  the partition).
+- The top's sign-off (run top-s1, misses listed in `signoff/pending`). Its hand-off views (`make
+  top-handoff`) were written from the dirty layout only to prove the target. The ECO stage on the
+  routed top (`make top-eco`) has run only on a copy of the partition.
 - The partition rebuilt from a clean checkout misses hold by 2.5 ps at two SRAM address pins
   (run make-signoff-1), so the signed-off partition is the one of run bank-r6. The SRAM inputs
   need a larger hold margin in the flow.
