@@ -1012,7 +1012,8 @@ placement, the models and the testbench are entered beside them.
    * - Top's own cells
      - 36,000 to 40,000
      - Counted from its units, about 10,500 flops, limit 40,000
-     - 53,939 at synthesis without buffers and ties, 16,870 flops (run top-p6)
+     - 54,193 at synthesis of the frozen RTL without buffers and ties (run eco-trial);
+       53,939 and 16,870 flops before the kept module at the pick's input (run top-p6)
    * - Cells in all
      - about 182,000 at 8 banks
      - ``NUM_BANKS`` times the partition plus the top
@@ -1045,7 +1046,10 @@ placement, the models and the testbench are entered beside them.
        worst path of 15 cells (9 logic), 565 ps, 390 ps of slack. Pending flag to
        pending flag: 13 cells, 409 ps of slack. Placed, on global-route parasitics
        (run top-p6): row to row 192.6 ps, pending to pending 299.6 ps, to the
-       credit flag 202.5 ps of slack.
+       credit flag 202.5 ps of slack. Frozen RTL, placed, on placement parasitics
+       (run eco-trial): 126.8 ps over the whole loop, short of 190 ps because
+       placement repair did not see the loop's 810 ps limit, and 240.0 ps once
+       repaired to it.
    * - Compare path
      - about 800 ps
      - At least 150 ps of slack at SS
