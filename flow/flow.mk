@@ -84,14 +84,15 @@ bank-views:
 	echo 6_final > $(BANK_VIEWS)/source
 	rmdir $(BANK_VIEWS_NEW)
 
-# placed views for the top, one session a corner; routed views that are newer than the placement stay
+# placed views for the top, one session a corner, where no routed views exist; routed views stay whatever the
+# dates, since in a working build a rebuilt placement had replaced the signed-off partition's views
 bank-abstract:
 	$(BANK_REFRESH)
 	$(BANK_ORFS) place
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
-	if grep -qs 6_final $(BANK_VIEWS)/source && test $(BANK_VIEWS)/source -nt $(BANK_RESULTS)/3_place.odb; then \
+	if grep -qs 6_final $(BANK_VIEWS)/source; then \
 		echo "keeping the routed views in $(BANK_VIEWS)"; \
 	else \
 		mkdir -p $(BANK_VIEWS) && \
