@@ -66,8 +66,7 @@ current RTL.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  8d0a702 with an empty `HOME`, in 31.3 minutes at low priority beside a detailed route of the
-  top (16.2 minutes alone on commit a8c8eb9).
+  ce2ad14 with an empty `HOME`, in 13.5 minutes.
 - Both levels placed on their designed floorplans with setup met within 50 ps at SS (bank-p2,
   top-p6).
 - Scan: 23 chains of at most 1,209 flops, held to the chain rules by the CI check, and each
@@ -116,12 +115,13 @@ required. Rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the partition's flow through placement, the floorplan and scan check and the partition's shift flush (each also on a bad input, which must fail), and the early sign-off of the placed partition and of the top's synthesized netlist |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the valid-pair proof, the partition's flow through placement, the floorplan and scan check and the partition's shift flush (each also on a bad input, which must fail), and the early sign-off of the placed partition and of the top's synthesized netlist |
 | `make bench` | the testbench on the RTL of both levels through `signoff` |
 | `make bank-place`, `make bank-cts`, `make bank-route`, `make bank-final`, `make bank-views` | the partition by stage, to GDS and its views for the top |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final`, `make top-handoff` | the top by stage, the timing ECO on the routed database and the hand-off views |
 | `make signoff` | every level rebuilt, both sign-off runs and the project's own scripts (flat timing, port skew, SLVT share, floorplan and scan checks, shift flush, four-state reset run) |
 | `make eco-trial` | trial synthesis of the B0 changes against A0 |
+| `make formal-pair` | the proof that a row with a broken valid pair never matches while PARITY_EN is set |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is not committed. Each stage restarts from the saved database of
