@@ -680,7 +680,7 @@ key and write registers.
 Floorplan
 =========
 
-The die is a rectangle of about 2.5:1 with the long edge north. A band along the north
+The die is a rectangle of 2.32:1 with the long edge north. A band along the north
 edge holds the top's logic. The partitions stand in one row below it, bank 0 to the
 west, with plain channels of at most 12 um between them, which the outlines below
 take at 12 um. The lookup core sits at the band's centre, so that no wire from it is
@@ -693,7 +693,8 @@ of cells. With five macros of 16.72 x 84 um, 7,022 um² together, at 46% utiliza
 core is (1,818 + 7,022) / 0.46 = 19,231 um². The die's width is ``NUM_BANKS`` times the
 partition width plus the channels, and its height is the partition height plus the
 band. At 8 banks the partition width W and height H solve 8 W + 7 x 12 = 2.5 (H + 120),
-so that the die is 2.5:1. The 6-bank column keeps the planning estimate of about
+so that the die would be 2.5:1 with the first band estimate of 120 um. The band was
+later made taller, as below, and the die is 2.32:1. The 6-bank column keeps the planning estimate of about
 2,500 um² of cells and has not been built.
 
 .. list-table::
@@ -710,13 +711,13 @@ so that the die is 2.5:1. The 6-bank column keeps the planning estimate of about
      - 93.474 x 212.760 um
      - 112 x 185 um
    * - Band height
-     - 120 um
+     - 144.72 um
      - 110 um
    * - Die
-     - about 832 x 333 um, plus the core margins
+     - 833.922 x 359.640 um
      - 732 x 295 um
    * - Aspect ratio
-     - 2.50
+     - 2.32
      - 2.48
 
 The band is wire-bound, and its height comes from the horizontal nets that cross its
@@ -744,9 +745,17 @@ busiest cut, beside the lookup core.
      - about 2,540
 
 The band routes horizontally on M4 (48 nm pitch) and M6 (64 nm pitch), which give
-36.5 tracks per um. With 60% of them usable, the band needs 2,540 / 21.9 = 116 um,
-which is rounded up to 120 um. At 6 banks three partitions lie on each side of the
-cut, and the band needs about 108 um, rounded to 110 um.
+36.5 tracks per um. The floorplan script counts the nets across the busiest cut from
+the synthesized netlist (2,634 east of the lookup core) and sizes the band for them at
+50% of those tracks, which gives 144.72 um and a die of 2.32:1.
+
+The first estimate took 60% of the tracks and a band of 120 um. In the global route of
+that floorplan (run top-r1), 3,672 nets crossed the band at x = 350 um, more than the
+count, since the lookup core's and the result path's own nets cross it too. They used
+78% of M4, and the detailed route left 16,742 violations in the band after two passes.
+The die is therefore made as tall as the aspect ratio allows, with the lower bound of
+2.25:1 kept by the floorplan check. At 6 banks three partitions lie on each side of the
+cut, and the band would need about 108 um at 60%, rounded to 110 um.
 
 The band's logic is placed by regions that guide global placement and are released
 before legalisation.
@@ -1074,7 +1083,7 @@ placement, the models and the testbench are entered beside them.
      - Specification's limit
      - 0% in the partition (LVT only), 23.1% of the top's placed cells (run top-p6)
    * - Band height
-     - 120 um
+     - 144.72 um
      - `Floorplan`_
      -
    * - Partition outline

@@ -45,15 +45,16 @@ top-cts: top-views
 	test -f $(TOP_RESULTS)/3_place.odb || $(TOP_ORFS) place
 	$(TOP_ORFS) do-cts
 
-# global route alone, to judge overflow and timing before the detailed route
+# global route with the trunk balanced in its hook, then repair on its parasitics in a session of its own
 top-grt: top-views
 	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
-	$(TOP_ORFS) do-grt
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_balanced.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
 # global and detailed route; the routed database is kept aside for the ECO stage
 top-route: top-views
-	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) cts
-	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
+	test -f $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-grt
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_ROUTE_CORES) \
 		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb

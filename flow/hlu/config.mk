@@ -74,12 +74,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export HLU_TOP_SDC = $(SDC_FILE)
 export HLU_LOOP_SDC = $(HLU_FLOW)/sdc/hlu.loop.sdc
 
-# global route: layer capacities set here, where the placer does not see them
+# global route: layer capacities set here, where the placer does not see them; the partition trunk is balanced
+# in the post-route hook, and the repair of make top-grt takes the place of the flow's own
 export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_layers.tcl
-# The flow repairs slew and timing on global-route parasitics, which takes about an hour at the top's 82,000
-# nets. Without it, the routes left 4,650 pins over their slew limit where placement estimates had shown few.
-# Every repair keeps a slew margin, since the partition's extraction read up to 14% more slew than its global
-# route, and the ECO stage on the routed database repairs again with extracted parasitics.
+export POST_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_trunk_balance.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics runs in the post-route hook. Without it, the routes left 4,650 pins over
+# their slew limit where placement estimates had shown few. Every repair keeps a slew margin, since the
+# partition's extraction read up to 14% more slew than its global route, and the ECO stage on the routed
+# database repairs again with extracted parasitics.
 export SLEW_MARGIN = 15
 export HLU_ECO_SLEW_MARGIN = 15
 export HLU_ECO_HOLD_MARGIN = 5

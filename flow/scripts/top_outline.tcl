@@ -134,7 +134,7 @@ set tracks_per_um 0.0
 foreach layer {M4 M6} {
   set tracks_per_um [expr {$tracks_per_um + 1.0 / [ord::dbu_to_microns [[$tech findLayer $layer] getPitch]]}]
 }
-set usable 0.60
+set usable 0.50
 set row_height 0.27
 set band [expr {ceil($crossing / ($tracks_per_um * $usable) / $row_height) * $row_height}]
 

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_cts_leaves.tcl]
+source [file join [file dirname [info script]] top_cts_centre.tcl]
 source [file join [file dirname [info script]] top_cts_balance.tcl]
 source [file join [file dirname [info script]] top_scan_reorder.tcl]
 

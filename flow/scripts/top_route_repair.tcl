@@ -1,0 +1,41 @@
+# repair on global-route parasitics, in a session of its own
+# The flow's own repair after global routing runs setup and hold in one call with the delay cells barred, and at the
+# top it spent over an hour on hold with plain buffers. Slew and setup are repaired first, then hold alone with the
+# delay cells free, as after the tree. The trunk balance edits the netlist in the routing session, and a repair in
+# that session then stops on EST-0104 (inconsistent parasitics state), so the repair loads the saved routes afresh.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_balanced.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+utl::report "route repair: before"
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+utl::report "route repair: after"
+report_worst_slack -max
+report_worst_slack -min
+utl::report "route repair: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over capacitance"
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
