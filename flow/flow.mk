@@ -14,10 +14,12 @@ BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7
 BANK_REFRESH := $(HLU_ROOT)/scripts/stage_dates.sh refresh hlu_bank
 BANK_RECORD := $(HLU_ROOT)/scripts/stage_dates.sh record hlu_bank
 
+BANK_CORES ?= 6
+
 BANK_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(HLU_ROOT)/flow/hlu_bank/config.mk \
 	WORK_HOME=$(BANK_WORK) \
-	NUM_CORES=6 \
+	NUM_CORES=$(BANK_CORES) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-abstract bank-image \
@@ -84,14 +86,17 @@ bank-views:
 	echo 6_final > $(BANK_VIEWS)/source
 	rmdir $(BANK_VIEWS_NEW)
 
-# placed views for the top, one session a corner, where no routed views exist; routed views stay whatever the
-# dates, since in a working build a rebuilt placement had replaced the signed-off partition's views
+# placed views for the top, one session a corner and without the driving cells, where no routed views exist;
+# routed views stay whatever the dates, since in a working build a rebuilt placement had replaced the signed-off
+# partition's views
 bank-abstract:
 	$(BANK_REFRESH)
 	$(BANK_ORFS) place
-	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+	grep -v '^set_driving_cell' $(BANK_RESULTS)/3_place.sdc > $(BANK_RESULTS)/3_views.sdc
+	ln -sf 3_place.odb $(BANK_RESULTS)/3_views.odb
+	for corner in slow fast typical; do \
+		$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=$$corner || exit 1; \
+	done
 	if grep -qs 6_final $(BANK_VIEWS)/source; then \
 		echo "keeping the routed views in $(BANK_VIEWS)"; \
 	else \

@@ -66,5 +66,10 @@ export SETUP_SLACK_MARGIN = 10
 # extraction read up to 14% more slew than the global-route estimate on long scan and input nets
 export SLEW_MARGIN = 15
 
+# routing
+# the SRAM inputs get a larger hold margin for the repair after global routing alone
+export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/hlu_bank_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/hlu_bank_post_grt.tcl
+
 # constraints for the hooks, since the flow drops SDC_FILE after synthesis
 export HLU_BANK_SDC = $(SDC_FILE)
