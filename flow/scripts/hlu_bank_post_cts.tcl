@@ -1,9 +1,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# port budgets now follow the built tree
-set ::clock_tree_built 1
-source $::env(HLU_BANK_SDC)
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # sram clock taps
@@ -200,6 +199,15 @@ foreach entry $::hlu_sram_clock_pins {
   set arrival [get_property [get_pins [lindex $entry 0]/clk] arrival_max_rise]
   utl::report [format "clock: %s at %.1f ps, registers' mean %.1f ps at the slow corner" [lindex $entry 0] $arrival $mean]
 }
+
+# port budgets now follow the finished tree
+# the budgets' reference register is picked only after the taps and leaves above have moved, because one picked
+# before them sat 5 ps after the registers' mean on the routed layout, which every port path read as slack
+set ::clock_tree_built 1
+source $::env(HLU_BANK_SDC)
+estimate_parasitics -placement
+set reference [lindex [at_mean_arrival clk] 3]
+utl::report "ports: budgets count from [get_full_name $reference]"
 
 # scan output buffer
 # the chain's last flop drives scan_out straight from the stitch, so the port gets its own buffer here
