@@ -63,8 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 5 ps less hold and 3 ps less setup than the global-route estimate
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
-# extraction read up to 14% more slew than the global-route estimate on long scan and input nets
-export SLEW_MARGIN = 15
+# extraction read up to 37% more slew than the global-route estimate on a long scan hop (239 to 329 ps), so
+# repair aims at 70% of the limit
+export SLEW_MARGIN = 30
 
 # routing
 # the SRAM inputs get a larger hold margin for the repair after global routing alone
