@@ -237,3 +237,30 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 16,742 router violations; 926 shorts in LVS
      - not read
+   * - `bank-r7 <bank-r7.rst>`_
+     - hlu_bank
+     - rebuilt from synthesis, GDS, views, full sign-off: one output 1.9 ps short of setup
+     - -1.95
+     - -1.95
+     - +4.79
+     - 0
+     - 0, sign-off DRC clean
+     - 2,360
+   * - `bank-r8 <bank-r7.rst>`_
+     - hlu_bank
+     - rebuilt from synthesis, GDS, views, full sign-off: one scan pin 2.8% over its slew limit
+     - +1.85
+     - 0
+     - +1.24
+     - 0
+     - 0, sign-off DRC clean
+     - 2,360
+   * - `bank-r9 <bank-r7.rst>`_
+     - hlu_bank
+     - rebuilt from synthesis, GDS, views, full sign-off: SIGNOFF PASS
+     - +0.23
+     - 0
+     - +5.39
+     - 0
+     - 0, sign-off DRC clean
+     - 2,371
