@@ -1,8 +1,9 @@
 # repair on global-route parasitics, in a session of its own
-# The flow's own repair after global routing runs setup and hold in one call with the delay cells barred, and at the
-# top it spent over an hour on hold with plain buffers. Slew and setup are repaired first, then hold alone with the
-# delay cells free, as after the tree. The trunk balance edits the netlist in the routing session, and a repair in
-# that session then stops on EST-0104 (inconsistent parasitics state), so the repair loads the saved routes afresh.
+# The trunk balance edits the netlist in the routing session, and a repair in that session then stops on EST-0104
+# (inconsistent parasitics state), so the repair loads the saved routes afresh. Slew and setup are repaired here.
+# Hold is left to the ECO stage on the routed database: on global-route parasitics the band's upper clock nets
+# moved its branches up to 290 ps apart at FF, and hold repair added delay cells in the band until the
+# incremental global route overflowed (GRT-0116).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_balanced.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -21,9 +22,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 global_route -start_incremental
 detailed_placement
