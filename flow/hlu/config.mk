@@ -74,10 +74,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export HLU_TOP_SDC = $(SDC_FILE)
 export HLU_LOOP_SDC = $(HLU_FLOW)/sdc/hlu.loop.sdc
 
-# global route: layer capacities set here, where the placer does not see them; the partition trunk is balanced
-# in the post-route hook, and the repair of make top-grt takes the place of the flow's own
+# global route: layer capacities set here, where the placer does not see them; the band tree and the partition
+# trunk are balanced again in the post-route hook, and the repair of make top-grt takes the place of the flow's own
 export PRE_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_trunk_balance.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HLU_FLOW)/scripts/top_route_balance.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # Repair on global-route parasitics runs in the post-route hook. Without it, the routes left 4,650 pins over
 # their slew limit where placement estimates had shown few. Every repair keeps a slew margin, since the

@@ -11,9 +11,21 @@ proc hlu_register {inst} {
   return [regexp {^(SDFH|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
-# arrival of a register's clock, late at the slow corner
+# arrival of a register's clock, late at the slow corner, read for all registers at once after each estimate
+# (looked up one by one by name, the timer crashed on the hierarchical netlist after global routing)
+proc hlu_read_arrivals {} {
+  set ::hlu_arrival_of [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set ::hlu_arrival_of [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+}
+
 proc hlu_arrival {inst} {
-  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  set name "[string map {\\ {}} [$inst getName]]/CLK"
+  if {![dict exists $::hlu_arrival_of $name]} {
+    utl::error FLW 983 "no clock arrival read for $name"
+  }
+  return [dict get $::hlu_arrival_of $name]
 }
 
 # {inst input} of the tree cells that a net drives, and its register clock pins
@@ -71,7 +83,7 @@ proc hlu_need {net target} {
 # a delay buffer in front of some of a net's loads, placed at the first of them
 proc hlu_delay_buffer {net loads} {
   set block [ord::get_db_block]
-  set name "clk_balance_$::hlu_delay_count"
+  set name "$::hlu_delay_prefix$::hlu_delay_count"
   incr ::hlu_delay_count
   set buffer [odb::dbInst_create $block $::hlu_delay_master $name]
   $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
@@ -114,15 +126,34 @@ proc hlu_pad {net step} {
 
 # the band's register arrivals, sorted
 proc hlu_band_arrivals {net} {
+  hlu_read_arrivals
   set ::hlu_needs [dict create]
   set ::hlu_arrivals {}
   hlu_need $net 0.0
   return [lsort -real $::hlu_arrivals]
 }
 
+# placement estimates after the tree; the band balance on global-route parasitics sets ::hlu_balance_routed and
+# routes each round's new buffers before it reads the arrivals again
+if {![info exists ::hlu_balance_routed]} {
+  set ::hlu_balance_routed 0
+}
+set ::hlu_delay_prefix [expr {$::hlu_balance_routed ? "clk_route_balance_" : "clk_balance_"}]
+proc hlu_balance_estimate {} {
+  if {$::hlu_balance_routed} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 set ::hlu_delay_master $delay_master
 set ::hlu_delay_count 0
-estimate_parasitics -placement
+if {!$::hlu_balance_routed} {
+  estimate_parasitics -placement
+}
 set arrivals [hlu_band_arrivals $clock_net]
 set count [llength $arrivals]
 utl::report [format "clock: band registers %d, %.1f to %.1f ps slow before balancing" $count [lindex $arrivals 0] [lindex $arrivals end]]
@@ -133,9 +164,13 @@ utl::report [format "clock: band registers %d, %.1f to %.1f ps slow before balan
 set target [lindex $arrivals [expr {int(0.98 * $count)}]]
 foreach step {32.0 24.0 18.0 14.0} {
   set ::hlu_needs [dict create]
+  hlu_read_arrivals
   hlu_need $clock_net $target
+  if {$::hlu_balance_routed} {
+    global_route -start_incremental
+  }
   hlu_pad $clock_net $step
-  estimate_parasitics -placement
+  hlu_balance_estimate
 }
 set arrivals [hlu_band_arrivals $clock_net]
 utl::report [format "clock: %d delay buffers balance the band to %.1f ps, registers %.1f to %.1f ps slow" \

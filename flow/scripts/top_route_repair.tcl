@@ -1,9 +1,10 @@
 # repair on global-route parasitics, in a session of its own
 # The trunk balance edits the netlist in the routing session, and a repair in that session then stops on EST-0104
-# (inconsistent parasitics state), so the repair loads the saved routes afresh. Slew and setup are repaired here.
-# Hold is left to the ECO stage on the routed database: on global-route parasitics the band's upper clock nets
-# moved its branches up to 290 ps apart at FF, and hold repair added delay cells in the band until the
-# incremental global route overflowed (GRT-0116).
+# (inconsistent parasitics state), so the repair loads the saved routes afresh. Slew and setup are repaired first,
+# then hold alone with the delay cells free, as after the tree. Before the band's tree was balanced again on these
+# parasitics, hold repair added delay cells in the band until the incremental route failed on congestion
+# (GRT-0116) and the session ended without a database; the last route now keeps what congestion is left for the
+# detailed router and reports it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_balanced.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -22,10 +23,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
 global_connect
 

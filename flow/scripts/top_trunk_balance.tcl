@@ -47,6 +47,10 @@ proc hlu_trunk_report {label insertion taps} {
 # a buffer in front of some of a net's loads
 proc hlu_trunk_buffer {master name net loads location} {
   set block [ord::get_db_block]
+  set base $name
+  for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+    set name "${base}_$index"
+  }
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
