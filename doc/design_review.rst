@@ -65,8 +65,9 @@ come from a second review of the revised plan. Bench runs are named by their
        first stage that is not followed at once by its second stage or that ends a
        chain. Sign-off's crossings check on the routed top passes 8 of 8 once the top's
        crossings are named (``--only crossings`` on the layout of run top-s1). The
-       chains stitched again leaf by leaf after the tree (run top-c3) are not checked
-       yet.
+       chains stitched again leaf by leaf after the tree pass the same check on the
+       global route of run top-r2 (17 checks, none failed), and all 23 chains flush
+       there (``make scan-flush-top``).
    * - DR-5
      - The valid bit is not covered by parity. A cleared row keeps its key and good
        byte parity, so one upset of the valid bit gives a silent hit with a stale

@@ -1,0 +1,125 @@
+===================================================
+top-r2: taller band, trunk balanced at global route
+===================================================
+
+The second route of the top, on the frozen RTL and the views of run bank-r6, in ``build/hlu``
+(placement and tree at 6 threads, detailed route at 12). It carries the causes found in runs
+top-r1 and top-c3 into one build.
+
+Cause
+=====
+
+The detailed route of top-r1 left 16,742 violations after two passes, nearly all in the band
+over the partitions' north edges and beside the lookup core. Its global route had been sized by
+a count of 2,634 nets across the busiest cut, but the guides of that route crossed the band at
+x = 350 um with 3,672 nets in 5,209 segments (M2 2,249, M4 1,951, M6 1,009), since the lookup
+core's and the result path's own nets cross it too. Two further findings came from the same
+route:
+
+- The M3 and M4 violations between x = 300 and 550 um were four to six times denser within
+  0.6 um of the band's M5 straps than elsewhere. Those are the via stacks from the M2 rails up to
+  M5, whose M3 and M4 landing pads break the tracks at every rail.
+- The far partitions were clocked 109 to 175 ps after the band's mean arrival on global-route
+  parasitics, where the tree's hook had balanced them to within 34 ps on placement estimates.
+
+Fixes
+=====
+
+- The floorplan script sizes the band at 50% of the M4 and M6 tracks in place of 60%. The band
+  grows from 120.42 to 144.72 um and the die to 833.922 x 359.640 um (2.32:1, within the
+  floorplan check's 2.25 to 2.75). The band's straps were not changed.
+- Global routing keeps back 0.35 of M2, 0.30 of M3, 0.15 of M4 and 0.10 of M5 to M7.
+- After the tree, every buffer that drives only tree cells moves to the centre of its loads
+  (``top_cts_centre.tcl``), before the leaves are balanced.
+- After global routing, ``top_trunk_balance.tcl`` reads each partition's clock pin arrival
+  plus the insertion delay of its view on global-route parasitics. It takes delay buffers out of
+  the taps of late partitions, delays the band's register tree at its root while a partition is
+  still late, and pads the early taps, about 20 ps a buffer.
+- Repair on global-route parasitics runs in a session of its own (``top_route_repair.tcl``).
+
+Placement and tree
+==================
+
+Placement with the flow's settings left +46.1 ps of setup against the flow's margin of 50 ps.
+The tree hook reported::
+
+    clock: before splitting, 567 register leaves, largest span 174.7 um
+    clock: after splitting, 599 register leaves, largest span 59.9 um
+    clock: 84 upper tree buffers moved to their loads' centre, the farthest by 152.2 um
+    clock: 354 delay buffers balance the band to 683.1 ps, registers 690.8 to 753.6 ps slow
+    scan: 15 chains of 16870 flops reordered by clock leaf, hops between leaves 10933 before, 2382 after
+
+Hold repair after the tree found 3,465 endpoints and converged to the margin. Setup after the
+tree ended at -55.2 ps at the enable of the update buffer's clock gate
+(``u_lookup_core/u_update/u_buffer_icg``), as in top-c3.
+
+Global route
+============
+
+Global routing converged with no overflow in 20 minutes::
+
+    M2             3333952       1035235           31.05%             0 /  0 /  0
+    M4             4307726       1213423           28.17%             0 /  0 /  0
+    M6             3271159        586964           17.94%             0 /  0 /  0
+    Total         22812118       4757848           20.86%             0 /  0 /  0
+
+At x = 350 um the band now carries 4,634 segments (M2 1,970, M4 1,833, M6 831) in 144.72 um,
+32 a micron against 43 in top-r1. The adjustments moved little from M2 to M6.
+
+The trunk balance in the routing hook::
+
+    trunk: before, band registers' mean 717.1 ps slow, partitions from 70.1 to 171.1 ps after it
+    trunk: 38 delay buffers taken out of the partition taps
+    trunk: register tree root delayed by 3 more buffers
+    trunk: 25 delay buffers added in the partition taps
+    trunk: after, band registers' mean 758.3 ps slow, partitions from -9.9 to 14.4 ps after it
+
+Repair after global routing
+===========================
+
+The repair first ran inside the routing session and stopped at once on
+``[ERROR EST-0104] inconsistent parasitics state``, because the trunk balance edits the netlist
+outside the resizer. It now loads the saved routes in a session of its own.
+
+The second attempt repaired slew, setup and then hold with the delay cells. Hold repair found
+2,380 endpoints, took the total from -71.8 to -2.5 ns in 28 minutes, and stopped with
+-105.2 ps left (RSZ-0064). The incremental global route after it then failed with
+``[ERROR GRT-0116] Global routing finished with congestion``, and the session ended without a
+database. The repair now takes slew and setup only, and hold waits for the ECO stage::
+
+    route repair: before  worst slack max -211.74, min -197.61
+    [INFO RSZ-0034] Found 2791 slew violations.
+    [INFO RSZ-0038] Inserted 1396 buffers in 1979 nets.
+    final | ... |  -27.826 | ... | u_lookup_core/u_update/u_buffer_icg/u_icg/ENA
+    route repair: after   worst slack max -27.83, min -197.54
+    route repair: 8 pins over their slew limit, 0 over capacitance
+
+Hold on global-route parasitics
+===============================
+
+The hold misses come from the band's own tree. On the balanced global route its registers
+spread over 262 ps at SS and 223 ps at FF, where the tree's hook had left 63 ps at SS on
+placement estimates::
+
+    skew slow: 16731 registers, 760.9 to 1023.2 ps, mean 809.9, 2% 768.6, 98% 931.8
+    skew fast: 16731 registers, 401.5 to 624.5 ps, mean 447.9, 2% 407.4, 98% 550.2
+
+The 878 registers later than 900 ps at SS sit on 49 leaves, 867 of them between x = 400 and
+700 um and y = 200 and 260 um, in the feeds of partitions 4 to 6 under the lookup core's column. On the
+worst hold path, to ``gen_feed[2].u_feed/action_q[11]``, three upper nets of the capture
+clock carry 126, 78 and 128 ps at FF, and the launch from the update buffer comes 288 ps
+earlier.
+
+Detailed route
+==============
+
+Not finished when this record was written.
+
+What is open
+============
+
+- Balance the band's register tree again on global-route parasitics, as the trunk now is, and
+  then repair hold there.
+- The via stacks of the band's M5 straps were not changed.
+- The clock gate enable of the update buffer misses setup by 27.8 ps at global route.
+- Not run: sign-off, the own scripts and the scan shift simulation on this layout.
