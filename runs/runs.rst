@@ -264,3 +264,14 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0, sign-off DRC clean
      - 2,371
+   * - `top-r2 <top-r2.rst>`_
+     - hlu (frozen RTL, band 144.72 um)
+     - clock tree, global route (0 overflow), trunk balanced at global route, repair, detailed
+       route of two passes
+     - +46.1 placed (flow); -27.8 on global-route parasitics after repair
+     - not read
+     - -197.5 on global-route parasitics, not repaired; -37.0 after repair with the band
+       balanced again (trial)
+     - 0
+     - 106,595 after the first pass, 89,222 after the second
+     - 15,099 (global route)

@@ -110,16 +110,86 @@ worst hold path, to ``gen_feed[2].u_feed/action_q[11]``, three upper nets of the
 clock carry 126, 78 and 128 ps at FF, and the launch from the update buffer comes 288 ps
 earlier.
 
+Band tree balanced again on global-route parasitics (trial)
+===========================================================
+
+After this run the flow balances the band's register tree again in the routing hook, with the
+tree hook's own procedure on global-route parasitics, before the trunk (``top_band_balance.tcl``).
+It was tried on a copy of this run's balanced global route (``build/band_test``), followed by the
+trunk balance, and the repair session then ran on its result (``build/repair_test2``)::
+
+    clock: band registers 16731, 760.9 to 1023.2 ps slow before balancing
+    clock: 486 delay buffers balance the band to 931.8 ps, registers 895.9 to 1013.9 ps slow
+    trunk: after, band registers' mean 869.0 ps slow, partitions from -9.6 to 7.3 ps after it
+    skew slow: 16731 registers, 895.9 to 1013.7 ps, mean 927.9, 2% 907.9, 98% 944.7
+    skew fast: 16731 registers, 476.7 to 616.3 ps, mean 500.1, 2% 480.1, 98% 532.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global-route parasitics
+     - top-r2
+     - band balanced again (trial)
+   * - Band spread, 2% to 98%, SS / FF (ps)
+     - 163.2 / 142.8
+     - 36.8 / 52.6
+   * - Hold before repair: WNS (ps) / TNS (ns)
+     - -197.6 / -71.8
+     - -85.3 / -14.4
+   * - Hold after repair (ps)
+     - not repaired
+     - -37.0 (1,338 endpoints found, 22 buffers, no congestion left)
+   * - Setup after repair (ps)
+     - -27.8
+     - -52.5 (two endpoints, the update buffer's clock gate)
+
+The band's insertion grows by about 120 ps at SS. The detailed route of this trial was not run.
+
 Detailed route
 ==============
 
-Not finished when this record was written.
+The first detailed route with up to 64 passes had 85,334 violations at 80% of its first pass,
+against 36,617 at the same point in top-r1, and was stopped. It was run again with two passes
+(``TOP_ROUTE_ITERATIONS=1``), as in top-r1, to compare the two and to keep a routed database
+with its violations, in 89 minutes at 12 threads and 34 GB::
+
+    [INFO DRT-0199]   Number of violations = 106595.
+    [INFO DRT-0199]   Number of violations = 89222.
+
+The taller band and the new global-route settings made detailed routing worse: top-r1 had
+58,946 and 16,742 after the same passes. The report lists mostly end-of-line keep-outs, shorts,
+metal spacing and end-of-line spacing, on M2 (13,991 of the 41,990 listed; the report keeps at
+most 10,000 of each kind), M4 (10,125) and M3 (8,913). Nearly all lie between y = 200 and
+240 um, at the north pin edges of partitions 2 to 5 and in the feed strips above them, where
+top-r1 spread its violations up to y = 300 um. The M3 and M4 violations still gather at the
+band's M5 straps (2,335 within 0.6 um of them between x = 300 and 550 um, against about 600 in
+each other 0.6 um step), and 3,162 involve VDD or VSS.
+
+.. image:: hlu_r2_routed.png
+
+The guides of the global route show why the pin edges fill up: the busiest 20 um tiles of M4 and
+M6 are the band's lowest, from y = 220 to 240 um and x = 240 to 580 um, where the pair feeds
+drop 1,223 nets into each partition's north edge and the key broadcast runs along the band to
+every feed. The layer adjustments did not move the band's long nets from M2 to M6, and the
+lookup core's region reaches down to the feed strips under the band's centre.
+
+Checks on the global route
+==========================
+
+The scan chains, stitched again leaf by leaf after the tree, pass the chain check
+(``make top-floorplan-check`` on ``5_1_grt.odb``: 17 checks, none failed) and the shift
+simulation (``make scan-flush-top``: 23 chains, none failed, 3,232 shift cycles in 660 s).
 
 What is open
 ============
 
-- Balance the band's register tree again on global-route parasitics, as the trunk now is, and
-  then repair hold there.
-- The via stacks of the band's M5 straps were not changed.
+- Detailed routing at the partitions' pin edges. A detailed route of the same placement with
+  top-r1's global-route adjustments (0.25 on M2 and M3, 0.10 above) separates their effect from
+  that of the floorplan. Further candidates are a channel between the lookup core's region and
+  the feed strips for the key broadcast, taller feed strips, and fewer via stacks under the
+  band's M5 straps.
+- A full route with the band balanced again at global route.
 - The clock gate enable of the update buffer misses setup by 27.8 ps at global route.
-- Not run: sign-off, the own scripts and the scan shift simulation on this layout.
+- Not run on this layout: the final stage, GDS, the ECO stage, sign-off and the project's flat
+  timing.

@@ -11,46 +11,40 @@ partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight ti
 
 The picture is the routed partition (run bank-r6): four key macros in mirrored columns beside
 the compare column, the value macro upright at the south end, and the pins on the north edge.
-The top's placement (run top-p6) is in `runs/hlu_placed.png`, and its dirty route (run top-r1) in
-`runs/hlu_routed.png`.
+The top's placement on its present floorplan (run top-r2) is in `runs/hlu_placed.png`, and its
+routed layout in `runs/hlu_r2_routed.png` (that of run top-r1 is `runs/hlu_routed.png`).
 
 ## Status
 
 The RTL is frozen at commit 53c3ec6. The partition `hlu_bank` is routed to GDS with its
-hand-off views and is signed off: `signoff run signoff/hlu_bank.toml` ends SIGNOFF PASS (run
-bank-s1, repeated on commit d4326f6 with the same figures). The top `hlu` has reached GDS, but
-dirty: its detailed routing ran two passes only and left 16,742 router violations, nearly all in
-the band over the partitions' north edges, and on global-route parasitics after its clock tree
-hold reads -162 ps and setup -102 ps (run top-r1). The top's first full sign-off on that layout
-(run top-s1) ends SIGNOFF FAIL with 20 checks passed: equivalence, the bench, gate-level
-simulation, IR drop and the constraint checks pass, while slack, electrical limits, clocks, LVS,
-DRC and routing (the router's leftovers) and the partition's abstract fail, as listed in
-`signoff/pending`. The project's own scripts ran on the routed levels through `make signoff`, and
-flat timing shows the partitions clocked up to 142 ps after the band. A new clock tree with bounded leaves and scan chains that
-follow them (run top-c3) cuts the tree's delay cells from 9,864 to 3,951 but still misses hold
-at global route, now on a few upper clock nets that detour.
+hand-off views and is signed off: `signoff run signoff/hlu_bank.toml` ends SIGNOFF PASS, on the
+layout of run bank-r6 (bank-s1) and on a rebuild from synthesis with the present flow (bank-r9).
+The top `hlu` is not closed. Its band was found too small for its wiring in run top-r1 and was
+made taller (144.72 um, die 2.32:1); the new layout of run top-r2 reaches detailed routing with
+the violations listed below, and has not been signed off. The top's only full sign-off so far is
+that of the older, dirty layout of top-r1 (run top-s1, SIGNOFF FAIL, misses listed in
+`signoff/pending`).
 
-Figures come from the runs named beside them, whose records are in `runs/`. This table was
-written at commit 2f70913. The top's placed and routed databases come from the RTL of commit
-d4326f6, before the freeze, which differs from the frozen RTL only by the kept module
-`hlu_bank_candidates` (run eco-trial). The partition's netlist was synthesized before the hash
-package was rewritten as flat vectors, and sign-off's equivalence check proves it against the
-current RTL.
+Figures come from the runs named beside them, whose records are in `runs/`. This section was
+written at commit 026bef1. Run top-r2 was built with the flow of commit 7194d08 on the frozen
+RTL and on the partition views of run bank-r6. The top's sign-off figures (top-s1) come from the
+RTL of commit d4326f6, before the freeze, which differs from the frozen RTL only by the kept
+module `hlu_bank_candidates` (run eco-trial).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +4.3 ps, TNS 0 | bank-s1 |
-| same, top level | sign-off of the dirty layout: setup WNS -156.4 ps, 63 endpoints; -102.1 ps on global-route parasitics after the clock tree of top-c2 (placed +60.5 ps, -45.8 ps after the tree on placement parasitics); -80.1 ps with the tree of top-c3 | top-s1, top-p6, top-c2, top-r1, top-c3 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +0.25 ps; top sign-off: -142.4 ps, 3,934 endpoints; top: -162.2 ps on global-route parasitics (+9.0 ps on placement parasitics, with 9,817 delay cells); -156.6 ps with the tree of top-c3 (3,951 delay cells) | bank-s1, top-s1, top-c2, top-r1, top-c3 |
-| arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit (fixed in the flow since); +240.0 ps once repaired to it | eco-trial |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +0.23 ps (bank-r9), +4.3 ps (bank-s1) | bank-r9, bank-s1 |
+| same, top level | -27.8 ps on global-route parasitics after repair, one endpoint (a clock gate's enable); sign-off of the dirty top-r1 layout: -156.4 ps | top-r2, top-s1 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top: -197.5 ps on global-route parasitics, not repaired there in top-r2; -85.3 ps before repair with the band tree balanced again on those parasitics (trial on a copy); top-s1 sign-off -142.4 ps | bank-r9, bank-s1, top-r2, top-s1 |
+| arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placement of top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.33 cycles (`FIGURE batch_cycles`) | bench, workload run |
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.69% of the top's routed cells | bank-r6, top-s1 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
-| outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 335.3 um (2.49:1), channels 11.93 um, band 120.4 um | top-p6 floorplan |
+| outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
 | clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps | bank-r6 |
-| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.81% (sign-off, static, supplies at the 104 pin shapes on M9) | bank-r6, top-s1 |
+| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.81% on the floorplan of top-r1 (sign-off, static, supplies at the 104 pin shapes on M9); not measured on the taller die | bank-r6, top-s1 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
 | mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
 | coverage 90% of lines and branches | hlu_bank 100% and 100%; top 99.7% and 99.6% | CI |
@@ -66,40 +60,41 @@ current RTL.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  ce2ad14 with an empty `HOME`, in 13.5 minutes.
+  7194d08 with an empty `HOME`, in about 21 minutes beside a detailed route of the top.
 - Both levels placed on their designed floorplans with setup met within 50 ps at SS (bank-p2,
-  top-p6).
-- Scan: 23 chains of at most 1,209 flops, held to the chain rules by the CI check, and each
-  flushed by the project's own shift simulation on the placed top and on the routed partition.
-- hlu_bank: clock tree, routing, GDS, views one corner a session (bank-r6), and SIGNOFF PASS on
-  the full sign-off (bank-s1), gate-level simulation from random starts included.
-- `make signoff` ran from a clean checkout of commit 53c3ec6 (run make-signoff-1): the partition
-  rebuilt to GDS in 38 minutes, and the top through its clock tree.
+  top-p6, and top-r2 on the taller floorplan).
+- Scan: 23 chains of at most 1,209 flops, held to the chain rules by the CI check on the placed
+  partition, and flushed by the project's own shift simulation on the placed top, on the routed
+  partition, and on the globally routed top of top-r2 after the chains were stitched again leaf
+  by leaf (23 chains, none failed).
+- hlu_bank: clock tree, routing, GDS, views one corner a session, and SIGNOFF PASS on the full
+  sign-off, both on the layout of bank-r6 and on a rebuild from synthesis (bank-r9), gate-level
+  simulation from random starts included.
+- The partition trunk is balanced on global-route parasitics: in top-r2 the partitions meet the
+  band's mean arrival within -9.9 to +14.4 ps at SS, where top-r1 read up to 175 ps late.
 - The B0 trials of both ECOs (DR-10, R2-1).
 
 ### Open
 
-- The top's timing after its clock tree. With the tree of top-c2, hold reads -162 ps and 4,650
-  pins are over their slew limit on global-route parasitics, and the flow's repair at global
-  route did not get through hold (run top-r1). The tree of top-c3 bounds every leaf to 60 um and
-  stitches the chains leaf by leaf, but a few upper clock nets detour at global route and hold
-  there still reads -157 ps; their buffers need to sit at their loads' centre. The reordered
-  chains have not been flushed by the shift simulation or held to the chain rules yet.
-- The top's detailed routing does not converge in reasonable time on the present tree: 58,946
-  violations after the first pass and 16,742 after the second, in the band over the partitions'
-  north edges, where shorts to VSS on M4 also appear. The GDS of run top-r1 carries them.
-- The top's sign-off (run top-s1, misses listed in `signoff/pending`). Its hand-off views (`make
-  top-handoff`) were written from the dirty layout only to prove the target. The ECO stage on the
-  routed top (`make top-eco`) has run only on a copy of the partition.
-- The partition rebuilt from a clean checkout misses hold by 2.5 ps at two SRAM address pins
-  (run make-signoff-1), so the signed-off partition is the one of run bank-r6. The SRAM inputs
-  need a larger hold margin in the flow.
-- The loop's 810 ps limit now survives the scan swap in the flow's constraints; no placement has
-  run with it yet.
-- Flat timing and port skew across the levels fail on the routed top (run top-s1): the partition
-  trunk, balanced on placement estimates, clocks the partitions 22 to 142 ps after the band.
-- `make signoff` has not yet run end to end on one commit: the clean rebuild stopped in the top's
-  global route (make-signoff-1), and the scripts ran separately on the routed levels (top-s1).
+- The top's detailed routing. On the taller band of top-r2 the router left 106,595 violations
+  after its first pass and 89,222 after the second, against 58,946 and 16,742 on the smaller
+  band of top-r1, nearly all at the north pin edges of partitions 2 to 5 and in the feed strips
+  above them. The change of floorplan and global-route settings made it worse; their effects
+  have not yet been separated. The routed database of top-r2 keeps its violations, and its
+  picture is `runs/hlu_r2_routed.png`.
+- The top's hold. On global-route parasitics the band's register tree spreads over 163 ps at SS
+  between its 2% and 98% points, where placement estimates gave 63 ps, and hold reads -197.5 ps
+  (top-r2). Balancing the band again on those parasitics (now in the flow, tried on a copy)
+  brings the spread to 37 ps and hold to -85.3 ps before repair; a full route with it has not
+  run.
+- The enable of the update buffer's clock gate misses setup by 27.8 ps at global route.
+- The top's sign-off on a layout of the frozen RTL, its hand-off views from a clean layout, and
+  the ECO stage on the routed top (`make top-eco`, run so far only on a copy of the partition).
+- Flat timing and port skew across the levels were read only on top-r1, where they failed.
+- `make signoff` has not yet run end to end on one commit: the clean rebuild of make-signoff-1
+  stopped in the top's global route, and the partition's rebuild now passes on its own (bank-r9).
+- The top of top-r2 uses the views of bank-r6; the flow at this commit rebuilds the partition as
+  in bank-r9, whose setup margin is +0.23 ps.
 - Each top stage reuses the database of the stage before when it exists, rather than comparing
   the content of its inputs as the partition's stages do.
 - The four-state reset run reads the RTL through Yosys, because Icarus 13 does not compile some
