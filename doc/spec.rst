@@ -896,6 +896,13 @@ the root of the register tree is delayed by a buffer chain until no partition's
 registers would be late, and each tap is then padded until its pin arrival plus the
 insertion delay meets the band registers' mean arrival.
 
+Placement estimates do not hold for the tree once it is routed. On global-route parasitics the
+band's registers spread over 163 ps at SS between their 2% and 98% points, where the estimates
+gave 63 ps, and the far partitions were up to 171 ps late (run top-r2). After global routing the
+band's tree is therefore balanced again with the same procedure on the routes' parasitics, and
+the trunk after it: late partitions lose delay buffers from their taps, the band's root is
+delayed while one is still late, and the early taps are padded.
+
 .. list-table:: Clock arrival after the tree, placement parasitics
    :header-rows: 1
    :widths: 40 30 30
