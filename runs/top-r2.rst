@@ -181,14 +181,42 @@ The scan chains, stitched again leaf by leaf after the tree, pass the chain chec
 (``make top-floorplan-check`` on ``5_1_grt.odb``: 17 checks, none failed) and the shift
 simulation (``make scan-flush-top``: 23 chains, none failed, 3,232 shift cycles in 660 s).
 
+Global-route adjustments compared
+=================================
+
+The same tree was routed again with top-r1's adjustments (0.25 on M2 and M3, 0.10 on M4 to M7)
+and with the band and trunk balanced in the routing hook (``build/grt_old``). Global routing took
+931 s in place of 1,217 s, with less wire on M5 to M7 (M5 550,640 against 644,804, M7 105,558
+against 141,294). The detailed router's first pass on it, without the repair after global
+routing, counted far fewer violations at each step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - First pass
+     - top-r1, band 120.42 um
+     - top-r2, adjustments 0.35, 0.30, 0.15
+     - top-r2 placement, adjustments 0.25, 0.10
+   * - 50% of the die
+     - 26,824
+     - 75,693
+     - 22,170
+   * - 80% of the die
+     - 36,617
+     - 85,334
+     - 29,755
+
+The higher adjustments were therefore the main cause of the worse detailed route, and the flow
+returns to 0.25 and 0.10. The taller band gains about a fifth over top-r1 at the same step.
+
 What is open
 ============
 
-- Detailed routing at the partitions' pin edges. A detailed route of the same placement with
-  top-r1's global-route adjustments (0.25 on M2 and M3, 0.10 above) separates their effect from
-  that of the floorplan. Further candidates are a channel between the lookup core's region and
-  the feed strips for the key broadcast, taller feed strips, and fewer via stacks under the
-  band's M5 straps.
+- Detailed routing to convergence with top-r1's adjustments, the band balanced at global route
+  and the repair after it. Further candidates at the pin edges are a channel between the lookup
+  core's region and the feed strips for the key broadcast, taller feed strips, and fewer via
+  stacks under the band's M5 straps.
 - A full route with the band balanced again at global route.
 - The clock gate enable of the update buffer misses setup by 27.8 ps at global route.
 - Not run on this layout: the final stage, GDS, the ECO stage, sign-off and the project's flat

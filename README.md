@@ -79,9 +79,10 @@ module `hlu_bank_candidates` (run eco-trial).
 - The top's detailed routing. On the taller band of top-r2 the router left 106,595 violations
   after its first pass and 89,222 after the second, against 58,946 and 16,742 on the smaller
   band of top-r1, nearly all at the north pin edges of partitions 2 to 5 and in the feed strips
-  above them. The change of floorplan and global-route settings made it worse; their effects
-  have not yet been separated. The routed database of top-r2 keeps its violations, and its
-  picture is `runs/hlu_r2_routed.png`.
+  above them. A first pass on the same placement with top-r1's global-route adjustments had
+  29,755 violations at 80% of the die, against 85,334 with the higher adjustments and 36,617 in
+  top-r1, so the flow returns to those adjustments; a full route with them has not run. The
+  routed database of top-r2 keeps its violations, and its picture is `runs/hlu_r2_routed.png`.
 - The top's hold. On global-route parasitics the band's register tree spreads over 163 ps at SS
   between its 2% and 98% points, where placement estimates gave 63 ps, and hold reads -197.5 ps
   (top-r2). Balancing the band again on those parasitics (now in the flow, tried on a copy)
