@@ -206,6 +206,10 @@ routing, counted far fewer violations at each step:
      - 36,617
      - 85,334
      - 29,755
+   * - End of the first pass
+     - 58,946
+     - 106,595
+     - 47,989
 
 The higher adjustments were therefore the main cause of the worse detailed route, and the flow
 returns to 0.25 and 0.10. The taller band gains about a fifth over top-r1 at the same step.

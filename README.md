@@ -80,7 +80,7 @@ module `hlu_bank_candidates` (run eco-trial).
   after its first pass and 89,222 after the second, against 58,946 and 16,742 on the smaller
   band of top-r1, nearly all at the north pin edges of partitions 2 to 5 and in the feed strips
   above them. A first pass on the same placement with top-r1's global-route adjustments had
-  29,755 violations at 80% of the die, against 85,334 with the higher adjustments and 36,617 in
+  47,989 violations at its end, against 106,595 with the higher adjustments and 58,946 in
   top-r1, so the flow returns to those adjustments; a full route with them has not run. The
   routed database of top-r2 keeps its violations, and its picture is `runs/hlu_r2_routed.png`.
 - The top's hold. On global-route parasitics the band's register tree spreads over 163 ps at SS
