@@ -214,6 +214,20 @@ routing, counted far fewer violations at each step:
 The higher adjustments were therefore the main cause of the worse detailed route, and the flow
 returns to 0.25 and 0.10. The taller band gains about a fifth over top-r1 at the same step.
 
+The repair session then ran on that global route, as the flow now has it (``build/grt_old``, 8
+threads, 35 minutes). With the band balanced again, hold repair needed 32 buffers, and the last
+incremental route reported no congestion::
+
+    route repair: before  worst slack max -87.33, min -72.49
+    [INFO RSZ-0046] Found 1423 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    route repair: after   worst slack max -32.24, min -22.13
+    route repair: 2 pins over their slew limit, 0 over capacitance
+
+The setup miss is the update buffer's clock-gate enable again, and the hold miss is at
+``u_result_path/batch_ok``. These are the flow's figures with its 10 ps hold margin, not sign-off's.
+The detailed route of this database has not run.
+
 What is open
 ============
 
