@@ -35,7 +35,7 @@ module `hlu_bank_candidates` (run eco-trial).
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +0.23 ps (bank-r9), +4.3 ps (bank-s1) | bank-r9, bank-s1 |
 | same, top level | -27.8 ps on global-route parasitics after repair, one endpoint (a clock gate's enable); sign-off of the dirty top-r1 layout: -156.4 ps | top-r2, top-s1 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top: -197.5 ps on global-route parasitics, not repaired there in top-r2; -85.3 ps before repair and -37.0 ps after it with the band tree balanced again on those parasitics (trial on a copy); top-s1 sign-off -142.4 ps | bank-r9, bank-s1, top-r2, top-s1 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top: -197.5 ps on global-route parasitics, not repaired there in top-r2; -85.3 ps before repair and -37.0 ps after it with the band tree balanced again on those parasitics (trial on a copy), and -22.1 ps after the present flow's repair with top-r1's global-route adjustments (flow figure, 10 ps margin); top-s1 sign-off -142.4 ps | bank-r9, bank-s1, top-r2, top-s1 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placement of top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
