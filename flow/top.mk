@@ -8,7 +8,8 @@ TOP_VIEWS := $(TOP_ROOT)/build/hlu_bank/views
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# the detailed router alone takes 12 threads, and only one routing of the top fits in memory at a time
+# the detailed router alone takes 12 threads, in the route and in the ECO, and only one routing of the top fits
+# in memory at a time
 TOP_ROUTE_CORES := 12
 # the router's passes; fewer give a routed database with its violations left in, to read them early
 TOP_ROUTE_ITERATIONS ?= 64
@@ -89,7 +90,8 @@ do-top-eco: top-route
 	rm -f $(TOP_WORK)/reports/asap7/hlu/base/5_eco.rpt
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 		HLU_ECO_ODB=5_route_pre_eco.odb HLU_ECO_SPEF=5_eco_before.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		NUM_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_after.spef
 	$(TOP_STAGES) record hlu eco

@@ -40,7 +40,7 @@ case $level in
         grt="$scripts/top_route_layers.tcl $scripts/top_route_balance.tcl $scripts/top_band_balance.tcl \
             $scripts/top_trunk_balance.tcl $scripts/top_route_repair.tcl $scripts/top_route_rebalance.tcl \
             $scripts/top_route_touchup.tcl $scripts/top_route_clock_guides.tcl"
-        eco="$scripts/top_eco.tcl $scripts/top_eco_extract.tcl $scripts/top_eco_gates.tcl"
+        eco="$scripts/top_eco.tcl $scripts/top_eco_extract.tcl $scripts/top_eco_gates.tcl $scripts/top_eco_clocks.tcl"
         final="$scripts/top_layer_rc.tcl"
 
         # A script belongs to the first stage that reads it. Any top script not named above counts for the

@@ -85,7 +85,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # database repairs again with extracted parasitics.
 export SLEW_MARGIN = 15
 export HLU_ECO_SLEW_MARGIN = 15
-export HLU_ECO_HOLD_MARGIN = 5
+export HLU_ECO_SETUP_MARGIN = 5
+export HLU_ECO_HOLD_MARGIN = 10
 export HLU_ECO_DRT_END_ITERATION = 64
 
 # final: the partition's own GDS is merged into the top's

@@ -64,12 +64,149 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # the gates' own edits come ahead of the resizer; made after an estimate of the parasitics, such edits stopped
 # repair_timing with EST-0104 (inconsistent parasitics state) in a trial
+source [file join [file dirname [info script]] top_eco_clocks.tcl]
 source [file join [file dirname [info script]] top_eco_gates.tcl]
 repair_design -slew_margin $::env(HLU_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(HLU_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HLU_ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+eco_slack "after timing repair"
+
+# In a trial the timer read 192 pins over their slew limit after the timing repairs, where the slew repair
+# before them had left none; the slew repair runs once more, and its pins are listed before and after.
+report_check_types -max_slew -violators >> $report_file
+repair_design -slew_margin $::env(HLU_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+eco_slack "after repair"
+set slew_report $::env(REPORTS_DIR)/5_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set report [open $slew_report]
+set slew_lines [split [read $report] "\n"]
+close $report
+
+# repair_timing can leave a few endpoints short of hold (RSZ-0064); each such endpoint whose setup slack
+# leaves room gets a delay cell of its own in front of its pin. The cell goes in by odb: in a trial,
+# insert_buffer here dropped the extracted parasitics of the nets it touched, and the timer then read
+# hold and slew misses that were not there. The timer is not asked again in this session; the
+# extraction after the ECO reads the result.
+set short [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+set delay_cells 0
+foreach path $short {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set setup_slack [get_property $pin slack_max]
+  set hold_slack [get_property $pin slack_min]
+  if {$setup_slack < 60.0} {
+    eco_note "hold endpoint [get_full_name $pin] left short: hold slack [format %.1f $hold_slack] ps,\
+ setup slack [format %.1f $setup_slack] ps"
+    continue
+  }
+  set load [sta::sta_to_db_inst [$pin instance]]
+  set load_iterm [$load findITerm [get_property $pin lib_pin_name]]
+  set net [$load_iterm getNet]
+  set cell [odb::dbInst_create $block $delay_master eco_hold_delay_$delay_cells]
+  $cell setLocation {*}[$load getLocation]
+  $cell setPlacementStatus PLACED
+  set cell_net [odb::dbNet_create $block eco_hold_delay_${delay_cells}_net]
+  $load_iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $cell_net
+  $load_iterm connect $cell_net
+  eco_note "hold endpoint [get_full_name $pin]: hold slack [format %.1f $hold_slack] ps, setup slack\
+ [format %.1f $setup_slack] ps, delay cell eco_hold_delay_$delay_cells"
+  incr delay_cells
+}
+eco_note "hold endpoints short after repair: [llength $short], given a delay cell: $delay_cells"
+
+# Pins that the slew repair leaves over their limit: on top-r4, 192 pins, nearly all at the end of 90 to 140 um
+# of the key broadcast and its repeaters, whose routes the timer reads as far slower than the resizer's own
+# estimate, so that it inserts nothing. Each such net gets a buffer halfway between its driver and the loads
+# over the limit, which then drives those loads alone; a driver over its own limit gets a buffer beside it for
+# all its loads. Names in the report are not escaped, and the database's are.
+proc slew_iterm {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+proc slew_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slew_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set slew_loads [dict create]
+set slew_drivers [dict create]
+set slew_skipped 0
+foreach line $slew_lines {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [slew_iterm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    incr slew_skipped
+    eco_note "slew: $name is a port, a supply or a clock pin, or not found; left as it is"
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$iterm isOutputSignal]} {
+    dict set slew_drivers [$net getName] $net
+  } else {
+    dict lappend slew_loads [$net getName] $iterm
+  }
+}
+set slew_buffers 0
+foreach net_name [lsort -unique [concat [dict keys $slew_loads] [dict keys $slew_drivers]]] {
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    incr slew_skipped
+    eco_note "slew: net $net_name has no driving cell; left as it is"
+    continue
+  }
+  lassign [slew_centre $driver] driver_x driver_y
+  if {[dict exists $slew_drivers $net_name]} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set x $driver_x
+    set y $driver_y
+  } else {
+    set loads [dict get $slew_loads $net_name]
+    set load_x 0
+    set load_y 0
+    foreach iterm $loads {
+      lassign [slew_centre $iterm] lx ly
+      incr load_x $lx
+      incr load_y $ly
+    }
+    set x [expr {($driver_x + $load_x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $load_y / [llength $loads]) / 2}]
+  }
+  set buffer [odb::dbInst_create $block $slew_master eco_slew_buffer_$slew_buffers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block eco_slew_buffer_${slew_buffers}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  incr slew_buffers
+}
+eco_note "slew: $slew_buffers buffers on nets with pins over their limit, $slew_skipped pins left as they are"
 
 # only new and resized cells move; the rest stay locked through legalisation
 set locked {}
