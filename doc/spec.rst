@@ -903,6 +903,16 @@ band's tree is therefore balanced again with the same procedure on the routes' p
 the trunk after it: late partitions lose delay buffers from their taps, the band's root is
 delayed while one is still late, and the early taps are padded.
 
+The ECO stage on the routed database corrects the tree once more, on the routed database's
+extraction. On the route of run top-r4 the lane front's leaves ran 45 to 92 ps ahead of the
+band's mean arrival at SS but within 20 ps of it at FF: their branch is mostly wire, which the
+slow corner does not slow, while the rest of the tree is mostly cells. Each leaf whose port
+registers run on average more than 30 ps early at SS gets a chain of small buffers ahead of its
+leaf buffer, one for each whole 15 ps step of its lead less 5 ps, which moves it later at both
+corners. A register whose clock pin's slew exceeds 50 ps at SS (the limit is 60 ps at TT) stands
+far from the rest of its leaf: it moves to the nearest leaf of the same root within 15 um whose
+buffer's arrival is within 20 ps of its own leaf's, or gets a buffer of its own beside it.
+
 .. list-table:: Clock arrival after the tree, placement parasitics
    :header-rows: 1
    :widths: 40 30 30

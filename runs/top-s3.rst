@@ -38,9 +38,11 @@ The clocks check then failed as on top-s2, further off::
         0.7488, mean 0.8383; 171 of 1513 port registers over
     slew/func/TT: 176.66 ps (at most 60), gen_feed[2].u_feed/lanes_q[4]/CLK; 21 of 16870 pins over
 
-The 21 pins are one leaf of the band's tree (``clkbuf_leaf_181_clk_regs``, a BUFx24 with 20
-registers along the feed of partition 2), which was not split. The lane front's registers are
-the earliest of the port registers at SS.
+The 21 pins are registers that stand far from the rest of their leaf, on five leaves of the
+band's tree (read from the run's timing tables and the ECO stage's log of run top-e1): the worst,
+``gen_feed[2].u_feed/lanes_q[4]``, is 48 um from its leaf buffer ``clkbuf_leaf_181_clk_regs``,
+and twelve hang on one leaf of the west end (``clknet_leaf_14_clk_regs``). The lane front's
+registers are the earliest of the port registers at SS.
 
 Constrained (19 of 19), exceptions (3 of 3), sdc (21 of 21) and lvs (7 of 7) passed, and then
 routing (6 of 6) and DRC (3 of 3)::

@@ -113,7 +113,7 @@ ran by hand without the ECO.
   rest of the die has not been checked by the deck.
 - The top's clock misses of top-s3: port-register skew 89.4 ps at SS against 50 ps (171 of
   1,513 port registers, the lane front's the earliest), and clock-pin slew 176.7 ps at TT on 21
-  pins of one leaf along the feed of partition 2, against 60 ps.
+  pins against 60 ps, each a register far from the rest of its leaf.
 - The top's hand-off views from a clean layout; the views in the build are still those of top-r1.
 - Flat timing and port skew across the levels fail on top-r4's layout (run top-s3's netlists
   and parasitics). Partitions 7 and 5 are clocked up to 74.5 ps before the mean at SS, and
