@@ -258,6 +258,23 @@ foreach net [dict values $touched] {
 }
 eco_note "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# the routed database with the ECO's guides, from which its detailed route can be run again
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guides.odb
+
+# Every net's wires go, and every net keeps its guides. With the untouched nets' wires kept, the router's third
+# pass stopped on a pin of an untouched net that had lost its access point (DRT-1231, a scan enable pin next to
+# the ECO's cells) after 1 h 35 min (run top-e1). The route stage's route of the whole die from its guides took
+# 2 h 8 min (run top-r4).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+eco_note "wires destroyed, guides kept: $destroyed nets"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter $::env(HLU_ECO_DRT_END_ITERATION) -verbose 1]
