@@ -314,3 +314,13 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0 (router)
      - 15,411
+   * - `top-e1 <top-e1.rst>`_
+     - hlu
+     - ECO stage on top-r4's route with its clock step; repair done, detailed route stopped by
+       the router in its third pass (DRT-1231)
+     - +5.1 (ECO session, extracted parasitics, before its route)
+     - 0 (same)
+     - -6.7 (same), four delay cells after it
+     - not reported (incremental route)
+     - 2,745 after its second pass
+     - not read

@@ -1,6 +1,6 @@
-====================================================
-top-e1: the ECO stage on top-r4's route, to the end
-====================================================
+======================================================================
+top-e1: the ECO stage on top-r4's route, stopped in its detailed route
+======================================================================
 
 The ECO stage (``make top-eco``, flow of commit ee8f456) on the detailed route of run top-r4, in
 ``build/hlu``, alone on the machine apart from a CI run during its first half hour. It differs
@@ -65,7 +65,20 @@ The incremental global route of the 3,240 nets took 28 minutes on one thread, ag
 minutes for the 2,992 nets of the earlier run; the midpoint buffers' nets lie in the band's most
 congested gcells.
 
-Detailed route
-==============
+Detailed route (stopped by the router)
+======================================
 
-To be completed when the run ends.
+The detailed router (12 threads) kept the wires of the nets that the ECO had not touched and
+worked over the whole die::
+
+    pass 0   42,310 violations   28.8 min   peak 37.5 GB
+    pass 1    2,745 violations   41.6 min   peak 38.0 GB
+    pass 2   stopped at 60% of the die (2,415 violations) after 9.6 min:
+             [ERROR DRT-1231] Pin u_result_path/g_bucket\[0\].u_resp_regs/g_bank\[0\].value_q\[68\]$_DFF_P_/SE
+             does not have access point
+
+The pin is a scan enable of a net that the ECO had not touched. The session's database was not
+written, so the run left no result; ``5_route.odb`` is still top-r4's route. The stage now saves
+its database with the new guides before the detailed route (``5_4_eco_guides.odb``) and destroys
+every net's wires there, keeping the guides, so that the router routes the whole die from the
+guides as the route stage does; run top-e2 is that stage.
