@@ -30,13 +30,22 @@ passed, among them structure, crossings, equivalence, gate simulation, LVS, rout
 at SS and -13.5 ps at FF), electrical (910 pins over their slew limit) and clocks (port-register
 skew 89.4 ps at SS, clock-pin slew 176.7 ps at TT on 21 pins); levels failed because the
 partition's own sign-off in the build folder predated the RTL freeze, and passed once that
-sign-off was run again (SIGNOFF PASS on bank-r6's layout and the frozen RTL). The ECO stage, which
-repairs on extracted parasitics, was started on this layout and stopped in its detailed route.
-The misses are listed in
-`signoff/pending`.
+sign-off was run again (SIGNOFF PASS on bank-r6's layout and the frozen RTL). The misses are
+listed in `signoff/pending`.
+
+The ECO stage, which repairs on the extracted parasitics of the routed database, now begins with
+a clock step. On top-r4's route (run top-e1) it put delay buffers ahead of the 37 leaves whose
+port registers ran 31 to 83 ps early at SS, and moved or buffered the 30 registers whose clock
+pin was slow; its repair reached setup +5.1 ps and hold -6.7 ps, four delay cells of its own
+followed, and 162 buffers went on the key broadcast's nets whose extracted slew the resizer's own
+estimate does not see. Its detailed route, which kept the wires of the nets it had not touched,
+stopped in its third pass on a pin without an access point (DRT-1231), and no layout came of it.
+The stage now routes the whole die from the guides (commit a050693); that run, top-e2, had not
+ended when this section was written. No figure of the ECO stage has yet been read on a routed
+layout or by sign-off.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit 6b363b8. The layout of top-r4 and top-s3 is built on the frozen RTL and the
+written after commit c88bc99. The layout of top-r4 and top-s3 is built on the frozen RTL and the
 partition views of run bank-r6. It keeps top-r2's placement and tree (flow of commit 7194d08)
 and top-r3's global route and repair; the second balance, the touch-up and the final full
 route come from the flow of commit 6b363b8, as do its detailed route and its final stage, which
@@ -71,7 +80,7 @@ ran by hand without the ECO.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  c50dda4 with an empty `HOME`, in about 28 minutes.
+  ee8f456 with an empty `HOME`, in about 18 minutes.
 - The top's first detailed route without violations (top-r3, six passes) and its full sign-off
   (top-s2), in which lock, design, bench, structure, crossings, equivalence, gate simulation,
   LVS (no shorts), routing, DRC (605 of 3,024 windows sampled) and IR (1.75%) pass. Its levels
@@ -104,23 +113,29 @@ ran by hand without the ECO.
 - The top's timing and slew misses of top-s3 (listed in `signoff/pending`). The full route
   that ends the global-route stage keeps the clock nets' guides but moves the data nets after
   their last repair, and the final stage read 910 pins over their slew limit. The ECO stage
-  (`make top-eco`) repairs on extracted parasitics and routes again the nets it changes. On
-  top-r4 its repair reached setup +0.06 ps and hold -6.7 ps (238 delay cells, 272 slew buffers),
-  and its detailed route, which works over the whole die, was stopped after its first pass
-  (35,553 violations, 51 minutes at 6 threads) for want of time; no final stage or sign-off
-  followed. It needs the machine to itself (34.6 GB at its peak).
+  (`make top-eco`) repairs on extracted parasitics and routes again. Its repair on top-r4's
+  route reached setup +5.1 ps and hold -6.7 ps (run top-e1), but no ECO'd layout has been routed
+  yet: top-e1's router stopped on DRT-1231 after 1 h 35 min. The stage needs the machine to
+  itself (38.0 GB at its peak), and its incremental global route took 28 minutes on one thread
+  for the nets of its 162 slew buffers.
 - The sign-off's DRC ran on a sample of 605 of the die's 3,024 windows (top-s2 and top-s3); the
   rest of the die has not been checked by the deck.
 - The top's clock misses of top-s3: port-register skew 89.4 ps at SS against 50 ps (171 of
   1,513 port registers, the lane front's the earliest), and clock-pin slew 176.7 ps at TT on 21
-  pins against 60 ps, each a register far from the rest of its leaf.
+  pins against 60 ps, each a register far from the rest of its leaf. The ECO stage's clock step
+  addresses both; its effect has not been read on a routed layout.
 - The top's hand-off views from a clean layout; the views in the build are still those of top-r1.
 - Flat timing and port skew across the levels fail on top-r4's layout (run top-s3's netlists
   and parasitics). Partitions 7 and 5 are clocked up to 74.5 ps before the mean at SS, and
   partitions 0 and 1 up to 70.7 ps after it at FF, where hold inside them misses by up to
   13.9 ps. The trunk was balanced at SS only, and its delay buffers and long wires scale apart
   between the corners. The partitions' own setup passes now that the script applies the top's
-  `scan_in` exception through the partition pins.
+  `scan_in` exception through the partition pins. The trunk reaches partitions 0 and 7 through
+  four trunk buffers and 105 um segments and eight delay buffers at each tap, and partitions 3
+  and 4 through one segment and 19 to 21 delay buffers. By estimate (about 15 ps a delay buffer
+  at SS and 9 at FF), taking delay buffers off partition 0's tap cannot bring its registers within
+  50 ps at both corners: its spread of about 39 ps at each corner leaves no count that fits, so
+  its wire delay must come down.
 - `make signoff` has not yet run end to end on one commit: the clean rebuild of make-signoff-1
   stopped in the top's global route, and the partition's rebuild now passes on its own (bank-r9).
 - The top of top-r4 uses the views of bank-r6; the flow at this commit rebuilds the partition as
