@@ -324,3 +324,13 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - not reported (incremental route)
      - 2,745 after its second pass
      - not read
+   * - `top-e2 <top-e2.rst>`_
+     - hlu
+     - ECO stage on top-r4's route as in top-e1, detailed route of the whole die from the guides
+       (record updated as the run goes)
+     - +5.1 (ECO session, before its route)
+     - 0 (same)
+     - -6.7 (same), four delay cells after it
+     - not reported (incremental route)
+     - 10,913 after its second pass
+     - not read
