@@ -40,12 +40,16 @@ pin was slow; its repair reached setup +5.1 ps and hold -6.7 ps, four delay cell
 followed, and 162 buffers went on the key broadcast's nets whose extracted slew the resizer's own
 estimate does not see. Its detailed route, which kept the wires of the nets it had not touched,
 stopped in its third pass on a pin without an access point (DRT-1231), and no layout came of it.
-The stage now routes the whole die from the guides (commit a050693); that run, top-e2, had not
-ended when this section was written. No figure of the ECO stage has yet been read on a routed
-layout or by sign-off.
+The stage now routes the whole die from the guides (commit a050693). That run, top-e2, repeated
+top-e1's repair figure for figure, and its router converged to no violations in eight passes
+(2 h 5 min). Its own extraction of the result reads setup -108.9 ps (four endpoints of the key
+broadcast and the lookup core), hold -22.8 ps (two scan shifts into registers whose clock the
+clock step delayed) and 323 pins over their slew limit, against -123.4 ps, -45.2 ps and 910
+before the stage. The ECO'd layout has not been signed off; top-s3 remains the top's last full
+sign-off.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit c88bc99. The layout of top-r4 and top-s3 is built on the frozen RTL and the
+written after commit ce0b4d7. The layout of top-r4 and top-s3 is built on the frozen RTL and the
 partition views of run bank-r6. It keeps top-r2's placement and tree (flow of commit 7194d08)
 and top-r3's global route and repair; the second balance, the touch-up and the final full
 route come from the flow of commit 6b363b8, as do its detailed route and its final stage, which
@@ -114,16 +118,17 @@ ran by hand without the ECO.
   that ends the global-route stage keeps the clock nets' guides but moves the data nets after
   their last repair, and the final stage read 910 pins over their slew limit. The ECO stage
   (`make top-eco`) repairs on extracted parasitics and routes again. Its repair on top-r4's
-  route reached setup +5.1 ps and hold -6.7 ps (run top-e1), but no ECO'd layout has been routed
-  yet: top-e1's router stopped on DRT-1231 after 1 h 35 min. The stage needs the machine to
-  itself (38.0 GB at its peak), and its incremental global route took 28 minutes on one thread
-  for the nets of its 162 slew buffers.
+  route reached setup +5.1 ps and hold -6.7 ps (run top-e1), and the routed result of top-e2
+  reads setup -108.9 ps, hold -22.8 ps and 323 slew pins on the stage's own extraction; a second
+  round on that database is needed. The stage needs the machine to itself (38.0 GB at its peak),
+  and its incremental global route took about half an hour on one thread for the nets of its
+  162 slew buffers.
 - The sign-off's DRC ran on a sample of 605 of the die's 3,024 windows (top-s2 and top-s3); the
   rest of the die has not been checked by the deck.
 - The top's clock misses of top-s3: port-register skew 89.4 ps at SS against 50 ps (171 of
   1,513 port registers, the lane front's the earliest), and clock-pin slew 176.7 ps at TT on 21
   pins against 60 ps, each a register far from the rest of its leaf. The ECO stage's clock step
-  addresses both; its effect has not been read on a routed layout.
+  addresses both; its effect on the routed layout of top-e2 has not been read yet.
 - The top's hand-off views from a clean layout; the views in the build are still those of top-r1.
 - Flat timing and port skew across the levels fail on top-r4's layout (run top-s3's netlists
   and parasitics). Partitions 7 and 5 are clocked up to 74.5 ps before the mean at SS, and
