@@ -326,11 +326,11 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - not read
    * - `top-e2 <top-e2.rst>`_
      - hlu
-     - ECO stage on top-r4's route as in top-e1, detailed route of the whole die from the guides
-       (record updated as the run goes)
-     - +5.1 (ECO session, before its route)
-     - 0 (same)
-     - -6.7 (same), four delay cells after it
+     - ECO stage on top-r4's route as in top-e1, detailed route of the whole die from the
+       guides; final and GDS
+     - -108.9 (routed, extracted, flow's report)
+     - -285 (flow's report, 17 endpoints)
+     - -22.8 (flow's report, 2 endpoints)
      - not reported (incremental route)
-     - 10,913 after its second pass
-     - not read
+     - 0 after eight passes
+     - 15,518 (routed, taps included)

@@ -43,3 +43,16 @@ read before the route, with the new and changed nets on global-route estimates; 
 paths have not been read in detail yet. A second round of the stage on this database, with the
 clock step keeping a register's scan neighbours in step, is the next step; it did not fit in
 the session.
+
+Final stage
+===========
+
+``make top-final`` (fill, extraction, report, GDS) on the ECO'd route. Its report on extracted
+parasitics::
+
+    wns max -108.94, tns max -285.19; setup violation count 17
+    hold violation count 2
+    max slew violation count 323, max_slew_check_slack -352.3 ps against 320 ps
+    max cap violation count 2 (gen_feed[2].u_feed/_1787_/Y and _1737_/Y, 97.6 and 94.5 fF
+        against 92.2 fF)
+    standard cells 15,518 um2 (macros and fill aside, taps included)
