@@ -330,7 +330,7 @@ global routing, where it was run. DRC counts come only from detailed routing.
        guides; final and GDS
      - -108.9 (routed, extracted, flow's report)
      - -285 (flow's report, 17 endpoints)
-     - -22.8 (flow's report, 2 endpoints)
+     - -21.3 (flow's report, 2 endpoints)
      - not reported (incremental route)
      - 0 after eight passes
      - 15,518 (routed, taps included)

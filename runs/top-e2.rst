@@ -51,7 +51,7 @@ Final stage
 parasitics::
 
     wns max -108.94, tns max -285.19; setup violation count 17
-    hold violation count 2
+    hold violation count 2, worst -21.25 ps (u_control/u_core_cfg/inject_arm/SI)
     max slew violation count 323, max_slew_check_slack -352.3 ps against 320 ps
     max cap violation count 2 (gen_feed[2].u_feed/_1787_/Y and _1737_/Y, 97.6 and 94.5 fF
         against 92.2 fF)
