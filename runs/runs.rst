@@ -334,3 +334,12 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - not reported (incremental route)
      - 0 after eight passes
      - 15,518 (routed, taps included)
+   * - `top-s4 <top-s4.rst>`_
+     - hlu
+     - sign-off of top-e2's final stage, slack, electrical and clocks only (SIGNOFF PARTIAL)
+     - -108.9 (2 endpoints)
+     - -163
+     - -19.1 at FF (2 endpoints); SS passes
+     - 0
+     - not run
+     - 15,518

@@ -56,3 +56,7 @@ parasitics::
     max cap violation count 2 (gen_feed[2].u_feed/_1787_/Y and _1737_/Y, 97.6 and 94.5 fF
         against 92.2 fF)
     standard cells 15,518 um2 (macros and fill aside, taps included)
+
+.. image:: hlu_e2_routed.png
+
+The layout after the final stage (``flow/scripts/top_image.tcl`` on ``6_final.odb``).

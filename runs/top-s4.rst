@@ -1,0 +1,40 @@
+==========================================================
+top-s4: timing sign-off of the ECO'd top (top-e2), partial
+==========================================================
+
+``signoff run signoff/hlu.toml -j 8 --only slack,electrical,clocks --out build/signoff/hlu_e2``
+on the final stage of run top-e2 (the ECO'd route of top-r4), with the partition of run bank-r6.
+Only these three checks ran, since a whole run (86 minutes on top-s3) did not fit in the session;
+the verdict of such a run is SIGNOFF PARTIAL, and nothing here is signed off.
+
+Slack (27 of 30 items passed, 413 s)::
+
+    fail setup/func/SS: -0.10894 ns, u_lookup_core/u_key_bcast/g_lane[3].lane_key_q[93] to
+         gen_feed[3].u_feed/key_q[429]; 2 of 42401 endpoints miss, by 0.1627 ns in all
+    fail hold/func/FF and hold/shift/FF: -0.019148 ns, scan_in[10] to
+         u_control/u_core_cfg/inject_arm/SI; 2 of 42400 endpoints miss, by 0.02367 ns in all
+
+Hold at SS, which missed by 45.2 ps on 185 endpoints in top-s3, passes, and setup misses on 2
+endpoints against 94. The setup path runs through one of the ECO stage's midpoint buffers::
+
+    wire4806/Y             (BUFx16f)   57.0 fF    99.1 ps
+    eco_slew_buffer_137/Y  (BUFx12f)   39.4 fF   290.2 ps   input slew about 540 ps
+    wire4805/Y             (BUFx16f)   34.7 fF   168.5 ps
+    gen_feed[3].u_feed/key_q[429]/D    slew 222.9 ps
+
+The buffer halved the key broadcast's span, but its input still sees over 500 ps of slew, so the
+wire to it, not its length alone, is slow: the route's layers carry the resistance. The hold
+misses are the scan input port into ``inject_arm``, a register that the clock step gave a buffer
+of its own and three leaf buffers ahead of it.
+
+Electrical (1 of 13 items passed, 412 s)::
+
+    fail slew/func/SS: 323 pins over; worst eco_slew_buffer_135/A 0.6723 ns (at most 0.32),
+         wire2438/A 0.6073 ns
+    fail slew/func/TT: 23 pins over; slew/func/FF: 21 pins over
+    fail capacitance/func/SS, TT, FF: 2 pins over; worst gen_feed[2].u_feed/_1787_/Y 97.58 fF
+         (at most 92.16), _1737_/Y 94.51 fF
+
+The same figures hold in the shift mode. Against top-s3's 910 pins at SS, the slew misses fell
+to 323, and the worst of them are now at the inputs of the midpoint buffers. Two capacitance
+misses are new.
