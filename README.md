@@ -12,7 +12,8 @@ partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight ti
 The picture is the routed partition (run bank-r6): four key macros in mirrored columns beside
 the compare column, the value macro upright at the south end, and the pins on the north edge.
 The top's placement on its present floorplan (run top-r2) is in `runs/hlu_placed.png`, and its
-present detailed route (run top-r4) in `runs/hlu_r4_routed.png`; `runs/hlu_r3_routed.png` is the
+detailed route of run top-r4 in `runs/hlu_r4_routed.png`, the ECO'd route of run top-e2 in
+`runs/hlu_e2_routed.png`; `runs/hlu_r3_routed.png` is the
 first clean route (top-r3), and `runs/hlu_routed.png` and `runs/hlu_r2_routed.png` are the
 routes of top-r1 and top-r2, which kept router violations.
 
@@ -45,11 +46,15 @@ top-e1's repair figure for figure, and its router converged to no violations in 
 (2 h 5 min). Its own extraction of the result reads setup -108.9 ps (four endpoints of the key
 broadcast and the lookup core), hold -22.8 ps (two scan shifts into registers whose clock the
 clock step delayed) and 323 pins over their slew limit, against -123.4 ps, -45.2 ps and 910
-before the stage. The ECO'd layout has not been signed off; top-s3 remains the top's last full
-sign-off.
+before the stage. Sign-off's timing checks on that layout (run top-s4, slack, electrical and
+clocks only, SIGNOFF PARTIAL) read setup -108.9 ps at SS on 2 endpoints (against 94 in top-s3),
+hold -19.1 ps at FF on 2 (the scan input into a register whose clock the step delayed; hold at
+SS now passes), 323 pins over their slew limit at SS (against 910), the worst of them at the
+inputs of the midpoint buffers, whose wires stay slow, and 2 pins over their capacitance limit.
+top-s3 remains the top's last full sign-off.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit ce0b4d7. The layout of top-r4 and top-s3 is built on the frozen RTL and the
+written after commit c29acfc. The layout of top-r4 and top-s3 is built on the frozen RTL and the
 partition views of run bank-r6. It keeps top-r2's placement and tree (flow of commit 7194d08)
 and top-r3's global route and repair; the second balance, the touch-up and the final full
 route come from the flow of commit 6b363b8, as do its detailed route and its final stage, which
