@@ -63,8 +63,8 @@ ran by hand without the ECO.
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +0.23 ps (bank-r9), +4.3 ps (bank-s1) | bank-r9, bank-s1 |
-| same, top level | sign-off of the present route before its ECO: -121.7 ps on 94 endpoints (TNS -1,612 ps); top-r3's route read -66.8 ps (top-s2), and in its ECO session repair on extracted parasitics reached +0.16 ps, not routed | top-s3, top-s2, top-r3 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top sign-off of the present route before its ECO: -13.5 ps at FF on 65 endpoints and -45.2 ps at SS, in the lane front; top-r3's route read -83.8 ps at FF (top-s2) | bank-r9, bank-s1, top-s3, top-s2 |
+| same, top level | sign-off's slack check on the ECO'd route: -108.9 ps on 2 endpoints (TNS -163 ps); before the ECO -121.7 ps on 94 endpoints (TNS -1,612 ps) | top-s4, top-s3 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top, sign-off's slack check on the ECO'd route: -19.1 ps at FF on 2 endpoints, SS met; before the ECO -13.5 ps at FF on 65 endpoints and -45.2 ps at SS, in the lane front | bank-r9, bank-s1, top-s4, top-s3 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placement of top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
@@ -72,7 +72,7 @@ ran by hand without the ECO.
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.69% of the top's routed cells | bank-r6, top-s1 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
-| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps; top: 152.8 ps on 21 of 16,870 pins, 77.6 ps at SS (107 of 1,513 port registers over) | bank-r6, top-s2 |
+| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps; top before the ECO: 176.7 ps on 21 of 16,870 pins, 89.4 ps at SS (171 of 1,513 port registers over) | bank-r6, top-s3 |
 | static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.75% on VDD and 1.65% on VSS (sign-off, static, supplies at the 104 pin shapes on M9) | bank-r6, top-s2 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
 | mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
