@@ -246,8 +246,9 @@ proc clock_port {net} {
     if {[dict exists $clock_ports $start]} {
         return [dict get $clock_ports $start]
     }
+    # the balanced tree and the ECO stage's clock buffers put over 32 cells between a register and its port
     set port ""
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
             set port [[lindex [$net getBTerms] 0] getName]
             break
