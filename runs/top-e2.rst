@@ -57,6 +57,18 @@ parasitics::
         against 92.2 fF)
     standard cells 15,518 um2 (macros and fill aside, taps included)
 
+The project's own checks on the final database
+==============================================
+
+::
+
+    scan flush hlu: 23 chains, 0 failed, 3232 shift cycles in 660 s
+    PASS SLVT share hlu: 19.57%, limit 25%
+    floorplan check hlu: 17 checks, 0 failed
+
+The floorplan check first failed its scan_clocks item on nine chains, because its clock trace
+stopped after 32 cells and the ECO'd tree is deeper; it walks up to 256 cells since commit b324df0.
+
 .. image:: hlu_e2_routed.png
 
 The layout after the final stage (``flow/scripts/top_image.tcl`` on ``6_final.odb``).
