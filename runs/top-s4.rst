@@ -38,3 +38,21 @@ Electrical (1 of 13 items passed, 412 s)::
 The same figures hold in the shift mode. Against top-s3's 910 pins at SS, the slew misses fell
 to 323, and the worst of them are now at the inputs of the midpoint buffers. Two capacitance
 misses are new.
+
+Clocks (13 of 16 items passed, 2,243 s)::
+
+    pass port_skew/func/SS/clk: 0.027226 ns (at most 0.05), gen_lane[5].u_lane_front/key_q[54]
+         at 0.8144, mean 0.8416; 0 of 1513 port registers over
+    pass port_skew/func/TT/clk: 0.044934 ns, u_control/u_core_cfg/inject_arm at 0.679, mean 0.6341
+    fail port_skew/func/FF/clk: 0.055063 ns (at most 0.05), u_control/u_core_cfg/inject_arm at
+         0.57, mean 0.5149; 2 of 1513 port registers over
+    fail slew/func/TT: 65.58 ps (at most 60), u_result_path/placeholder_e5[5]/CLK; 6 of 16870
+         pins over (the same in the shift mode)
+
+Against top-s3, port-register skew at SS fell from 89.4 to 27.2 ps, and clock-pin slew at TT
+from 176.7 ps on 21 pins to 65.6 ps on 6. The clock step delayed ``inject_arm`` too far: it got a
+buffer of its own and three leaf buffers ahead of that, and now runs 55 ps late at FF, the same
+register whose scan input misses hold.
+
+The run ended SIGNOFF PARTIAL (0 passed; open: slack, clocks, electrical; the other checks not
+run).

@@ -50,7 +50,9 @@ before the stage. Sign-off's timing checks on that layout (run top-s4, slack, el
 clocks only, SIGNOFF PARTIAL) read setup -108.9 ps at SS on 2 endpoints (against 94 in top-s3),
 hold -19.1 ps at FF on 2 (the scan input into a register whose clock the step delayed; hold at
 SS now passes), 323 pins over their slew limit at SS (against 910), the worst of them at the
-inputs of the midpoint buffers, whose wires stay slow, and 2 pins over their capacitance limit.
+inputs of the midpoint buffers, whose wires stay slow, and 2 pins over their capacitance limit;
+port-register skew 27.2 ps at SS (against 89.4) but 55.1 ps at FF on the one register that the
+clock step delayed too far, and clock-pin slew 65.6 ps at TT on 6 pins (against 176.7 ps on 21).
 top-s3 remains the top's last full sign-off.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
@@ -72,7 +74,7 @@ ran by hand without the ECO.
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.69% of the top's routed cells | bank-r6, top-s1 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
-| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps; top before the ECO: 176.7 ps on 21 of 16,870 pins, 89.4 ps at SS (171 of 1,513 port registers over) | bank-r6, top-s3 |
+| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps; top after the ECO: 65.6 ps on 6 of 16,870 pins, 27.2 ps at SS and 55.1 ps at FF (2 of 1,513 port registers over); before it 176.7 ps on 21 pins and 89.4 ps at SS | bank-r6, top-s4, top-s3 |
 | static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.75% on VDD and 1.65% on VSS (sign-off, static, supplies at the 104 pin shapes on M9) | bank-r6, top-s2 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
 | mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
@@ -133,8 +135,9 @@ ran by hand without the ECO.
   rest of the die has not been checked by the deck.
 - The top's clock misses of top-s3: port-register skew 89.4 ps at SS against 50 ps (171 of
   1,513 port registers, the lane front's the earliest), and clock-pin slew 176.7 ps at TT on 21
-  pins against 60 ps, each a register far from the rest of its leaf. The ECO stage's clock step
-  addresses both; its effect on the routed layout of top-e2 has not been read yet.
+  pins against 60 ps, each a register far from the rest of its leaf. After the ECO stage's clock
+  step (top-s4): skew 27.2 ps at SS but 55.1 ps at FF on one over-delayed register
+  (`inject_arm`), and slew 65.6 ps at TT on 6 pins.
 - The top's hand-off views from a clean layout; the views in the build are still those of top-r1.
 - Flat timing and port skew across the levels fail on top-r4's layout (run top-s3's netlists
   and parasitics). Partitions 7 and 5 are clocked up to 74.5 ps before the mean at SS, and
