@@ -56,7 +56,7 @@ clock step delayed too far, and clock-pin slew 65.6 ps at TT on 6 pins (against 
 top-s3 remains the top's last full sign-off.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit c29acfc. The layout of top-r4 and top-s3 is built on the frozen RTL and the
+written after commit 9780f63. The layout of top-r4 and top-s3 is built on the frozen RTL and the
 partition views of run bank-r6. It keeps top-r2's placement and tree (flow of commit 7194d08)
 and top-r3's global route and repair; the second balance, the touch-up and the final full
 route come from the flow of commit 6b363b8, as do its detailed route and its final stage, which
