@@ -405,3 +405,13 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - not run
      - not read
+   * - `top-s8 <top-s8.rst>`_
+     - hlu
+     - full sign-off of top-e5's final stage: SIGNOFF PASS (29 passed; the figures recorded in
+       runs/signoff.csv)
+     - +5.5
+     - 0
+     - +0.5 at FF, +3.0 at SS (met)
+     - 0
+     - 0 router violations; DRC 0 on 605 of 3,024 windows
+     - 15,346 (sign-off's cell area)

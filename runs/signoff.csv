@@ -1,4 +1,23 @@
 name,figure,value
+hlu,batch_cycles_over_target,-0.67
+hlu,bench_banks,8
+hlu,bench_batch_cycles,2.33
+hlu,bench_latency_cycles,9
+hlu,bench_workload_from_ns,1132.8
+hlu,bench_workload_to_ns,5807.6
+hlu,cell_area_um2,15345.9
+hlu,core_area_um2,297184
+hlu,die_area_um2,299912
+hlu,excepted_endpoints,1092
+hlu,exceptions,14
+hlu,hold_slack_ns,0.000512
+hlu,max_delays_ns,11
+hlu,period_ns,1
+hlu,power_mw,343.374
+hlu,setup_slack_ns,0.005516
+hlu,synth_cells,57791
+hlu,timed_endpoints,85577
+hlu,wire_length_um,2.67649e+06
 hlu_bank,bench_banks,8
 hlu_bank,bench_batch_cycles,2.33
 hlu_bank,bench_latency_cycles,9
