@@ -52,7 +52,8 @@ come from a second review of the revised plan. Bench runs are named by their
        a clock gate without its reset term (``make reset-x-bad``). Sign-off gate-level
        simulation of every bench run from all-ones and random starts passes on the
        partition's synthesized and routed netlists (run bank-s1) and on the top's
-       routed netlists, 24 of 24 (runs top-s1, top-s2 and top-s3).
+       routed netlists, 24 of 24 (runs top-s1, top-s2 and top-s3), and on the
+       top's netlist after the fourth ECO stage, 24 of 24 (run top-s8).
    * - DR-4
      - Stitching by location joins a synchroniser's first stage to an unrelated flop,
        or ends a chain on a first stage, and the crossings check fails after layout.
@@ -69,7 +70,9 @@ come from a second review of the revised plan. Bench runs are named by their
        global route of run top-r2 (17 checks, none failed), and all 23 chains flush
        there (``make scan-flush-top``). The full sign-off of the routed top of run
        top-r3 passes crossings 8 of 8 with those chains (run top-s2), as does that of
-       top-r4 (run top-s3) and that of top-e4 after three ECO stages (run top-s6).
+       top-r4 (run top-s3), that of top-e4 after three ECO stages (run top-s6) and that
+       of top-e5 after four (run top-s8, SIGNOFF PASS), whose 23 chains also flush
+       (``make scan-flush-top``, 3,232 shift cycles, none failed).
    * - DR-5
      - The valid bit is not covered by parity. A cleared row keeps its key and good
        byte parity, so one upset of the valid bit gives a silent hit with a stale

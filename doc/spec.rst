@@ -153,7 +153,8 @@ flow nor its sign-off sees those pins; flat timing across the levels does, and o
 layout it read setup misses of up to 279 ps into partitions 3 to 5 (see *Runs*, top-s4).
 The second ECO stage gives each such driver a larger cell of its family. On its layout (see
 *Runs*, top-s5) setup inside the partitions passes flat at SS, but 1,212 partition pins
-still read over 320 ps there (worst 666 ps). A feed register placed beside each partition, or a
+still read over 320 ps there (worst 666 ps), and 1,187 on the layout after the fourth ECO stage
+(see *Runs*, top-s8; worst 660 ps). A feed register placed beside each partition, or a
 partition closed against the slew that the top delivers, would remove the cause.
 
 The detours themselves came from the way the ECO stages routed. Each routed every net that it
@@ -167,7 +168,9 @@ whole die then follows the guides. On its layout (see *Runs*, top-e4 and top-s6)
 are met at every corner and three pins remain over their slew limit: a hold buffer (HB4xp67, which
 has no larger cell) driving 86 um, and a 213 um net whose loads lie on both sides of its driver.
 The fourth ECO stage runs the third's script on that layout with one more rule, a buffer beside
-a slow driver that has no larger cell.
+a slow driver that has no larger cell. It added two buffers and gave new guides to four nets; on its layout
+(see *Runs*, top-e5 and top-s8) no pin is over its slew limit, setup and hold are met at every
+corner in both modes (+5.5 ps at SS, +0.5 ps at FF), and the top's full sign-off passes.
 
 Hashing
 =======

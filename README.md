@@ -24,20 +24,20 @@ routes of top-r1 and top-r2, which kept router violations.
 The RTL is frozen at commit 53c3ec6. The partition `hlu_bank` is routed to GDS with its
 hand-off views and is signed off: `signoff run signoff/hlu_bank.toml` ends SIGNOFF PASS, on the
 layout of run bank-r6 (bank-s1) and on a rebuild from synthesis with the present flow (bank-r9).
-The top `hlu` is not signed off yet. On its latest layout (run top-e5, after four ECO stages)
-sign-off's slack and electrical checks pass every item (run top-s7: setup +5.5 ps at SS, hold
-+0.5 ps at FF, no pin over its slew limit); the full sign-off of that layout has not been run.
-Its last full sign-off (run top-s6, on the layout of run top-e4, after three ECO stages) passes
-27 checks, among them slack in both modes at every corner (setup +5.1 ps at SS, hold +1.8 ps at
-FF), clocks, crossings, equivalence, gate simulation, LVS, routing, DRC (on the 605 windows that
-the deck sampled) and IR (1.65%), with electrical open on 3 slew pins, the record row open, and
-slack failed only on a stale pending row (removed since; the run was not repeated).
+The top `hlu` is signed off: `signoff run signoff/hlu.toml` ends SIGNOFF PASS on its layout
+after four ECO stages (run top-e5, sign-off run top-s8), with every check passing: slack in both
+modes at every corner (setup +5.5 ps at SS, hold +0.5 ps at FF), electrical (no pin over its
+slew or capacitance limit), clocks (port-register skew 39.6 ps at worst, clock-pin slew 47.8 ps
+at TT), crossings, equivalence, gate simulation, LVS, routing, DRC (on the 605 of 3,024 windows
+that the deck samples) and IR (1.65%). The run wrote the top's figures to `runs/signoff.csv`,
+and `signoff/pending` holds no row. Flat timing across the levels, the project's own check, still
+fails on that layout (see below).
 
 The top's route, run top-r4, balances the band's tree and the partition trunk again on the full
 route that follows the repair, repairs once more, and routes every net afresh while the clock
 nets keep their balanced guides; its router converged to no violations in nine passes. Its full
 sign-off before any ECO (top-s3) read setup -121.7 ps on 94 endpoints, hold -45.2 ps at SS, 910
-slew pins and failing clocks. Three ECO stages follow, each routing the whole die again from its
+slew pins and failing clocks. Four ECO stages follow, each routing the whole die again from its
 guides:
 
 - The first (`make top-eco`, run top-e2) moved the lane front's clock later, repaired setup,
@@ -58,47 +58,48 @@ guides:
 
 The three pins left are the two ends of one net driven by a hold buffer that has no larger cell
 (447 ps at its output) and the far load of a 213 um net whose loads lie on both sides of its
-driver. A fourth ECO stage (`make top-eco4`, the third's script with one more rule: a buffer
-beside a slow driver that has no larger cell) targets them, touching 4 nets. On its layout (run
-top-e5) sign-off's slack and electrical checks (run top-s7) pass every item: setup +5.5 ps at SS,
-hold +0.5 ps at FF, no pin over its slew limit; the electrical check failed only on its stale
-pending row, removed since. The stage's own extraction had read setup -4.1 ps at SS there. The
-full sign-off of top-e5's layout (layout, decks, clocks and the rest) has not been run, so the
-top is not signed off.
+driver. The fourth ECO stage (`make top-eco4`, run top-e5, the third's script with one more rule:
+a buffer beside a slow driver that has no larger cell) added two buffers and routed four nets
+again; its router converged in six passes (2 h 4 min). Its own extraction read setup -4.1 ps at
+SS on one endpoint, which sign-off reads met (+5.5 ps); top-s8 above is its full sign-off.
 
 Flat timing across the levels, which the top's sign-off (reading the partitions through their
-views) does not do, still fails on top-e4's layout (run top-s6): hold at the top -8.9 ps at SS on
-two update-port paths that sign-off reads met, port skew of partitions 5 and 7 (60.3 and 69.1 ps
-early at SS) and 0 and 1 (67.2 and 55.0 ps late at FF), and 1,199 partition pins over their slew
-limit at SS, where the partition was closed with a `BUFx4` driving its inputs. Setup passes flat
-at every level in both modes.
+views) does not do, fails on top-e5's layout (run top-s8, both modes), as on top-e4's: hold at
+the top -10.8 ps at SS on two update-port paths (`upd_key[101]` and `upd_key[2]` into
+`u_update/wr_key`), port skew of partitions 5 and 7 (59.4 and 68.4 ps early at SS) and 0 and 1
+(68.6 and 56.1 ps late at FF), and 1,187 partition pins over their slew limit at SS (629 at FF),
+where the partition was closed with a `BUFx4` driving its inputs. Setup passes flat at every
+level in both modes. The hold misses come from the input budgets' reference: the flat session
+takes the mean clock arrival over the partitions' registers too, which the trunk reaches
+earlier, and its mean (826.3 ps at SS) lies 13.7 ps before sign-off's (840.0 ps over the top's
+registers), which is the gap between the two hold figures on those paths.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit 97671c0. The layouts of top-r4 to top-e4 are built on the frozen
+written after commit 2bcc685. The layouts of top-r4 to top-e5 are built on the frozen
 RTL and the partition views of run bank-r6. They keep top-r2's placement and tree (flow of
 commit 7194d08) and top-r3's global route and repair; the second balance, the touch-up and the
 final full route come from the flow of commit 6b363b8, the first ECO from commit a050693, the
-second from commit 7a84e74 with the plain global route of commit 7e95b04, and the third from
-commit d0fe877.
+second from commit 7a84e74 with the plain global route of commit 7e95b04, the third from
+commit d0fe877 and the fourth from commit 97671c0.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +0.23 ps (bank-r9), +4.3 ps (bank-s1) | bank-r9, bank-s1 |
-| same, top level | sign-off after the third ECO: +5.1 ps at SS (TT +108.5, FF +158.9), met in both modes; after the second -167.5 ps on 4 endpoints; after the first -108.9 ps on 2; before the ECOs -121.7 ps on 94 (TNS -1,612 ps) | top-s6, top-s5, top-s4, top-s3 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top sign-off after the third ECO: +1.8 ps at FF, +5.5 ps at SS, +11.7 ps at TT; after the second +4.1 ps at FF; after the first -19.1 ps at FF; before the ECOs -13.5 ps at FF and -45.2 ps at SS | bank-r9, bank-s1, top-s6, top-s5, top-s4, top-s3 |
+| same, top level | sign-off after the fourth ECO (SIGNOFF PASS): +5.5 ps at SS (TT +107.3, FF +157.3), met in both modes; after the third +5.1 ps at SS; after the second -167.5 ps on 4 endpoints; after the first -108.9 ps on 2; before the ECOs -121.7 ps on 94 (TNS -1,612 ps) | top-s8, top-s6, top-s5, top-s4, top-s3 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top sign-off after the fourth ECO (SIGNOFF PASS): +0.5 ps at FF, +3.0 ps at SS, +9.6 ps at TT; after the third +1.8 ps at FF; after the second +4.1 ps at FF; after the first -19.1 ps at FF; before the ECOs -13.5 ps at FF and -45.2 ps at SS; flat across the levels after the fourth ECO -10.8 ps at SS on two update-port paths (the project's own check) | bank-r9, bank-s1, top-s8, top-s6, top-s5, top-s4, top-s3 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placement of top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.33 cycles (`FIGURE batch_cycles`) | bench, workload run |
-| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.56% of the top's cells after the third ECO | bank-r6, top-e4 |
+| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.56% of the top's cells after the third and after the fourth ECO | bank-r6, top-e4, top-s8 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
-| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps; top after the third ECO: 40.2 ps and 40.5 ps (sign-off's clocks check passes, as after the second); after the first 65.6 ps on 6 pins and 55.1 ps at FF; before them 176.7 ps on 21 pins and 89.4 ps at SS | bank-r6, top-s6, top-s5, top-s4, top-s3 |
-| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.65% (sign-off after the third ECO, static, supplies at the 104 pin shapes on M9); 1.75% on VDD and 1.65% on VSS before the ECOs | bank-r6, top-s6, top-s2 |
+| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 22.2 ps, 26.7 ps; top after the fourth ECO: 47.8 ps and 39.6 ps at FF (26.8 ps at SS; sign-off's clocks check passes, as after the second and third); flat across the levels after the fourth ECO, partitions 5 and 7 59.4 and 68.4 ps from the mean at SS, 0 and 1 68.6 and 56.1 ps at FF (the project's own check fails); after the third 40.2 ps and 40.5 ps; after the first 65.6 ps on 6 pins and 55.1 ps at FF; before them 176.7 ps on 21 pins and 89.4 ps at SS | bank-r6, top-s8, top-s6, top-s5, top-s4, top-s3 |
+| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.43% (sign-off); top 1.65% on VDD and 1.56% on VSS (sign-off after the fourth ECO, static, supplies at the 104 pin shapes on M9), 1.65% after the third; 1.75% on VDD and 1.65% on VSS before the ECOs | bank-r6, top-s8, top-s6, top-s2 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
 | mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
 | coverage 90% of lines and branches | hlu_bank 100% and 100%; top 99.7% and 99.6% | CI |
-| about 164,000 placed cells and 40 SRAM macros | about 224,000: 8 x 19,633 cells in the routed partition and 66,649 in the placed top, taps and fill aside, before the top's clock tree; 40 macros | bank-r6, top-p6 |
+| about 164,000 placed cells and 40 SRAM macros | about 224,000: 8 x 19,633 cells in the routed partition and 66,649 in the placed top, taps and fill aside, before the top's clock tree; 239,362 on the final layouts (8 x 19,633 and 82,298 in the top after the fourth ECO, taps and fill aside); 40 macros | bank-r6, top-p6, top-s8 |
 
 ### Closed
 
@@ -131,7 +132,7 @@ commit d0fe877.
   partition, and flushed by the project's own shift simulation on the placed top, on the routed
   partition, on the globally routed top of top-r2 after the chains were stitched again leaf
   by leaf, and on the final databases of both levels (top-r3 and top-r4, each before its ECO,
-  and top-e2, top-e3 and top-e4 after the first three ECO stages, with the partition of bank-r6):
+  and top-e2, top-e3, top-e4 and top-e5 after each ECO stage, with the partition of bank-r6):
   23 chains, none failed, 3,232 shift cycles.
 - hlu_bank: clock tree, routing, GDS, views one corner a session, and SIGNOFF PASS on the full
   sign-off, both on the layout of bank-r6 and on a rebuild from synthesis (bank-r9), gate-level
@@ -139,22 +140,19 @@ commit d0fe877.
 - The partition trunk is balanced on global-route parasitics: in top-r2 the partitions meet the
   band's mean arrival within -9.9 to +14.4 ps at SS, where top-r1 read up to 175 ps late.
 - The B0 trials of both ECOs (DR-10, R2-1).
-- The top's timing at sign-off: setup and hold met in both modes at every corner on the layout
-  of top-e4 (run top-s6; setup +5.1 ps at SS, hold +1.8 ps at FF), with clocks, routing, LVS,
-  DRC (sampled) and IR passing in the same run.
+- The top's full sign-off: SIGNOFF PASS on the layout of top-e5 after four ECO stages (run
+  top-s8; 29 checks passed, setup +5.5 ps at SS, hold +0.5 ps at FF, no slew pin over its limit,
+  clocks, routing, LVS, DRC on the sampled windows, IR 1.65%), with its figures recorded in
+  `runs/signoff.csv` and no row in `signoff/pending`.
+- The top's hand-off views from that layout (`make top-handoff`): LEF, Liberty at SS, TT and FF,
+  one session a corner, netlist, parasitics and constraints without driving cells, written to
+  `build/hlu/handoff`; their check (outline and 1,559 pins in every view) passed.
 
 ### Open
 
-- The full sign-off of top-e5's layout, the first on which sign-off's slack and electrical checks
-  both pass (run top-s7); until it has run, top-s6 (top-e4, 3 slew pins) is the top's last full
-  sign-off. Each ECO stage needs the machine to itself (36 GB at its peak) and about 2 h 30 min,
-  most of it the detailed route of the whole die.
-- The top's row in `runs/signoff.csv` (sign-off's record check), written once the layout is
-  closed.
 - The sign-off's DRC ran on a sample of 605 of the die's 3,024 windows (top-s2, top-s3 and
   top-s6); the rest of the die has not been checked by the deck. The
   sign-off draws other windows with `--seed`, which has not been run.
-- The top's hand-off views from a clean layout; the views in the build are still those of top-r1.
 - The partitions' inputs see slews that neither level's own run sees. Each pair feed output
   drives the same pin of two partitions 105 um apart, and on the routed top these nets run long
   in the crowded strip along the partitions' north edges. The views carry no slew limit, so
@@ -162,13 +160,17 @@ commit d0fe877.
   commit 5ea33f2): 3,276 pins over their limit with setup misses of up to 279 ps inside
   partitions 3 to 5 on top-s4's layout, and after the second and third ECO stages, which resized
   those drivers, setup inside every partition passes flat, with 1,199 partition pins at SS still
-  over their limit and 616 at FF (run top-s6). A feed register beside each partition, or a
-  partition closed against the slew that the top delivers, would remove the cause.
-- Flat timing and port skew across the levels still fail on top-e4's layout (run top-s6, both
-  modes): hold at the top -8.9 ps at SS on two update-port paths (`wr_key[101]`, `wr_key[2]`)
-  that sign-off reads met, partitions 5 and 7 clocked 60.3 and 69.1 ps before the mean at SS and
-  partitions 0 and 1 67.2 and 55.0 ps after it at FF. The trunk was balanced at SS only, and its
-  delay buffers and long wires scale apart between the corners. It reaches partitions 0 and 7
+  over their limit and 616 at FF (run top-s6), and 1,187 and 629 after the fourth (run
+  top-s8). A feed register beside each partition, or a partition closed against the slew that
+  the top delivers, would remove the cause.
+- Flat timing and port skew across the levels still fail on top-e5's layout (run top-s8, both
+  modes): hold at the top -10.8 ps at SS on two update-port paths (`upd_key[101]` and
+  `upd_key[2]` into `wr_key`) that sign-off reads met (+3.0 ps), because the flat session's
+  input budgets refer to a mean clock arrival that takes in the partitions' earlier registers;
+  partitions 5 and 7 clocked 59.4 and 68.4 ps before the mean at SS and partitions 0 and 1 68.6
+  and 56.1 ps after it at FF (top-e4's figures, run top-s6, were -8.9 ps, 60.3, 69.1, 67.2 and
+  55.0 ps). The trunk was balanced at SS only, and its delay buffers and long wires scale
+  apart between the corners. It reaches partitions 0 and 7
   through four trunk buffers and 105 um segments and eight delay buffers at each tap, and
   partitions 3 and 4 through one segment and 19 to 21 delay buffers. By estimate (about 15 ps a
   delay buffer at SS and 9 at FF), taking delay buffers off partition 0's tap cannot bring its
@@ -176,7 +178,7 @@ commit d0fe877.
   count that fits, so its wire delay must come down.
 - `make signoff` has not yet run end to end on one commit: the clean rebuild of make-signoff-1
   stopped in the top's global route, and the partition's rebuild now passes on its own (bank-r9).
-- The top of top-r4 uses the views of bank-r6; the flow at this commit rebuilds the partition as
+- The top's layouts from top-r4 to top-e5 use the views of bank-r6; the flow at this commit rebuilds the partition as
   in bank-r9, whose setup margin is +0.23 ps.
 - The four-state reset run reads the RTL through Yosys, because Icarus 13 does not compile some
   of its constructs.
