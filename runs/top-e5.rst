@@ -64,8 +64,11 @@ Final stage and sign-off
 ``make top-final`` (14:16 to 14:34) reported wns -4.14 ps on the same endpoint, 0 slew, 0
 capacitance violations. Sign-off's slack and electrical checks on the final database (run
 top-s7) pass every item: setup +5.5 ps at SS, hold +0.5 ps at FF, no pin over its slew limit.
-The full sign-off of this layout has not been run.
+Its full sign-off (run top-s8) ends SIGNOFF PASS.
 
 .. image:: hlu_e5_routed.png
 
-The layout after the final stage (``flow/scripts/top_image.tcl`` on ``6_final.odb``).
+The layout after the final stage (``flow/scripts/top_image.tcl`` on ``6_final.odb``, scaled to
+1,600 pixels wide with ImageMagick's ``convert -resize 1600x``); ``hlu_small.png``, the README's
+picture, is the same image scaled to 800 pixels (``convert hlu_e5_routed.png -resize 800x
+hlu_small.png``).

@@ -7,11 +7,13 @@ go to the engine's slow path, which installs and removes entries through the upd
 unit is implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as two levels: the bank
 partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight times.
 
-![hlu_bank routed](runs/hlu_bank_routed.png)
+![hlu routed and signed off, run top-e5](runs/hlu_small.png)
 
-The picture is the routed partition (run bank-r6): four key macros in mirrored columns beside
-the compare column, the value macro upright at the south end, and the pins on the north edge.
-The top's placement on its present floorplan (run top-r2) is in `runs/hlu_placed.png`, and its
+The picture is the signed-off top (run top-e5): the band of the top's own logic along the north
+side, with the request, result and update pins on the north edge and the APB and scan pins on
+the west, and the eight partitions side by side below it, shown as their outlines. The routed partition (run bank-r6) is in
+`runs/hlu_bank_routed.png`: four key macros in mirrored columns beside the compare column, the
+value macro upright at the south end, and the pins on the north edge. The top's placement on its present floorplan (run top-r2) is in `runs/hlu_placed.png`, and its
 detailed route of run top-r4 in `runs/hlu_r4_routed.png`, the routes after the first and the
 second and the third ECO stage (runs top-e2, top-e3 and top-e4) in `runs/hlu_e2_routed.png`,
 `runs/hlu_e3_routed.png` and `runs/hlu_e4_routed.png`, and after the fourth (top-e5) in
