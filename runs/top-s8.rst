@@ -93,3 +93,21 @@ partition register. The budgets' reference therefore moves 13.7 ps earlier, whic
 between the two hold figures on these input paths. The flat figure is the stricter. The port
 skew and the partition input slews are those of top-e4 (see top-s6): the fourth ECO stage
 changed neither the trunk nor the feed outputs. These misses stay open.
+
+Other DRC windows on the same layout
+====================================
+
+The deck runs on a sample of 605 of the die's 3,024 windows, and ``--seed`` draws others. Two
+further draws on top-e5's GDS, side by side at 7 jobs each and beside a CI run (16:19 to 17:09)::
+
+    signoff run signoff/hlu.toml -j 7 --only drc --seed 1 --out build/signoff/hlu_e5_drc1
+    signoff run signoff/hlu.toml -j 7 --only drc --seed 2 --out build/signoff/hlu_e5_drc2
+
+    seed 1   PASS drc  3 of 3 items passed; 0 violations on 605 windows; 427,928 markers in the
+                       17 rules that stock blocks break too, not judged
+    seed 2   PASS drc  3 of 3 items passed; 0 violations on 605 windows; 425,318 such markers
+
+Each ends SIGNOFF PARTIAL, as any ``--only`` run does. The draws differ from each other and from
+the full run's (their window clips and marker counts differ), but how far they overlap was not
+counted, so the share of the die that the deck has seen on this layout is known only to lie
+between 605 and 1,815 of the 3,024 windows.

@@ -152,9 +152,10 @@ commit d0fe877 and the fourth from commit 97671c0.
 
 ### Open
 
-- The sign-off's DRC ran on a sample of 605 of the die's 3,024 windows (top-s2, top-s3 and
-  top-s6); the rest of the die has not been checked by the deck. The
-  sign-off draws other windows with `--seed`, which has not been run.
+- The sign-off's DRC runs on a sample of 605 of the die's 3,024 windows. On top-e5's layout it
+  ran on three draws (the full run top-s8 and `--seed 1` and `--seed 2`), each with no
+  violation; their overlap was not counted, so between 605 and 1,815 windows have been checked
+  and at least 1,209 have not.
 - The partitions' inputs see slews that neither level's own run sees. Each pair feed output
   drives the same pin of two partitions 105 um apart, and on the routed top these nets run long
   in the crowded strip along the partitions' north edges. The views carry no slew limit, so
