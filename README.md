@@ -113,8 +113,9 @@ commit d0fe877 and the fourth from commit 97671c0.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  8a67303 with an empty `HOME`, in about 22 minutes; the commits after it change only run
-  records, documents and `signoff/pending`.
+  1d2b3de with an empty `HOME`, in 47 minutes beside two DRC runs of 7 jobs each (about 22
+  minutes alone on commit 8a67303); the commits after it change only run records, documents
+  and the README's picture.
 - The top's first detailed route without violations (top-r3, six passes) and its full sign-off
   (top-s2), in which lock, design, bench, structure, crossings, equivalence, gate simulation,
   LVS (no shorts), routing, DRC (605 of 3,024 windows sampled) and IR (1.75%) pass. Its levels
