@@ -54,7 +54,7 @@ clocks now passes as well.
 Flat timing across the levels on this layout
 ============================================
 
-``make flat-timing SIGNOFF_TOP_OUT=build/signoff/hlu_e4 SCRIPTS_OUT=build/lead/flat_e4`` (both modes,
+``make flat-timing SIGNOFF_TOP_OUT=build/signoff/hlu_e4 SCRIPTS_OUT=...``, in a folder of its own (both modes,
 SS and FF, ``scripts/flat_timing.tcl`` of commit 5ea33f2), with the partition's netlist and
 parasitics from its own sign-off on bank-r6's layout::
 

@@ -57,7 +57,7 @@ Own checks on the same layout
 Run beside the sign-off, on top-e5's final database:
 
 - ``make vt-share-top``: SLVT 19.56% of 82,298 standard cells (limit 25%), PASS.
-- ``make floorplan-top SCRIPTS_OUT=build/lead/fp_e5``: 17 checks, none failed (pin layers and
+- ``make floorplan-top SCRIPTS_OUT=...``, in a folder of its own: 17 checks, none failed (pin layers and
   order, the 23 chains from their own scan inputs to their own outputs, longest 1,209 flops,
   every one of 16,870 scan flops on a chain, one clock a chain).
 - ``make scan-flush-top`` on the final databases of top-e5 and bank-r6: 23 chains, none failed,
@@ -69,7 +69,7 @@ Run beside the sign-off, on top-e5's final database:
 Flat timing across the levels on this layout
 ============================================
 
-``make flat-timing SIGNOFF_TOP_OUT=build/signoff/hlu_e5full SCRIPTS_OUT=build/lead/flat_e5``
+``make flat-timing SIGNOFF_TOP_OUT=build/signoff/hlu_e5full SCRIPTS_OUT=...``, in a folder of its own
 (both modes, SS and FF), with the top's parasitics from this run and the partition's netlist and
 parasitics from its own sign-off on bank-r6's layout::
 
