@@ -97,17 +97,22 @@ changed neither the trunk nor the feed outputs. These misses stay open.
 Other DRC windows on the same layout
 ====================================
 
-The deck runs on a sample of 605 of the die's 3,024 windows, and ``--seed`` draws others. Two
-further draws on top-e5's GDS, side by side at 7 jobs each and beside a CI run (16:19 to 17:09)::
+The deck runs on a sample of 605 of the die's 3,024 windows, and ``--seed`` draws others. Six
+further draws on top-e5's GDS, two at a time at 7 jobs each (seeds 1 and 2 from 16:19 to 17:09
+beside a CI run, 3 and 4 from 17:27 to 18:10, 5 and 6 from 18:17 to about 19:06)::
 
-    signoff run signoff/hlu.toml -j 7 --only drc --seed 1 --out build/signoff/hlu_e5_drc1
-    signoff run signoff/hlu.toml -j 7 --only drc --seed 2 --out build/signoff/hlu_e5_drc2
+    signoff run signoff/hlu.toml -j 7 --only drc --seed N --out build/signoff/hlu_e5_drcN
 
     seed 1   PASS drc  3 of 3 items passed; 0 violations on 605 windows; 427,928 markers in the
                        17 rules that stock blocks break too, not judged
-    seed 2   PASS drc  3 of 3 items passed; 0 violations on 605 windows; 425,318 such markers
+    seed 2   PASS drc  0 violations on 605 windows; 425,318 such markers
+    seed 3   PASS drc  0 violations on 605 windows; 428,544 such markers
+    seed 4   PASS drc  0 violations on 605 windows; 421,450 such markers
+    seed 5   PASS drc  0 violations on 605 windows; 427,176 such markers
+    seed 6   PASS drc  0 violations on 605 windows; 427,338 such markers
 
 Each ends SIGNOFF PARTIAL, as any ``--only`` run does. The draws differ from each other and from
-the full run's (their window clips and marker counts differ), but how far they overlap was not
-counted, so the share of the die that the deck has seen on this layout is known only to lie
-between 605 and 1,815 of the 3,024 windows.
+the full run's (their window clips and marker counts differ), but how far the seven draws
+overlap was not counted, so the deck is known to have seen at least 605 of the 3,024 windows on
+this layout, and at most all of them; none of the windows it saw holds a violation. A run of
+the deck leaves about 5.5 GB of window clips in its folder; they were deleted after each run.

@@ -30,8 +30,8 @@ The top `hlu` is signed off: `signoff run signoff/hlu.toml` ends SIGNOFF PASS on
 after four ECO stages (run top-e5, sign-off run top-s8), with every check passing: slack in both
 modes at every corner (setup +5.5 ps at SS, hold +0.5 ps at FF), electrical (no pin over its
 slew or capacitance limit), clocks (port-register skew 39.6 ps at worst, clock-pin slew 47.8 ps
-at TT), crossings, equivalence, gate simulation, LVS, routing, DRC (on the 605 of 3,024 windows
-that the deck samples) and IR (1.65%). The run wrote the top's figures to `runs/signoff.csv`,
+at TT), crossings, equivalence, gate simulation, LVS, routing, DRC (no violation on the 605 of 3,024
+windows that the deck samples, nor on six further draws) and IR (1.65%). The run wrote the top's figures to `runs/signoff.csv`,
 and `signoff/pending` holds no row. Flat timing across the levels, the project's own check, still
 fails on that layout (see below).
 
@@ -55,8 +55,9 @@ guides:
   touch: it removed 3 hold buffers that hold allowed from the failing paths, resized 28 drivers,
   split 8 long nets, and routed 299 nets again among the others' wires with critical,
   resistance-aware global routing, where a trial had shown guides close to their
-  half-perimeters. Its router converged in eight passes (2 h 6 min); top-s6 above is its
-  sign-off.
+  half-perimeters. Its router converged in eight passes (2 h 6 min); its full sign-off
+  (top-s6) passed 27 checks, setup +5.1 ps at SS and hold +1.8 ps at FF among them, and left 3
+  pins over their slew limit.
 
 The three pins left are the two ends of one net driven by a hold buffer that has no larger cell
 (447 ps at its output) and the far load of a 213 um net whose loads lie on both sides of its
@@ -154,9 +155,9 @@ commit d0fe877 and the fourth from commit 97671c0.
 ### Open
 
 - The sign-off's DRC runs on a sample of 605 of the die's 3,024 windows. On top-e5's layout it
-  ran on three draws (the full run top-s8 and `--seed 1` and `--seed 2`), each with no
-  violation; their overlap was not counted, so between 605 and 1,815 windows have been checked
-  and at least 1,209 have not.
+  ran on seven draws (the full run top-s8 and `--seed 1` to `--seed 6`), each with no
+  violation; their overlap was not counted, so it is not known how many of the windows the deck
+  has not seen.
 - The partitions' inputs see slews that neither level's own run sees. Each pair feed output
   drives the same pin of two partitions 105 um apart, and on the routed top these nets run long
   in the crowded strip along the partitions' north edges. The views carry no slew limit, so
