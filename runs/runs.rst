@@ -413,5 +413,5 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - +0.5 at FF, +3.0 at SS (met)
      - 0
-     - 0 router violations; DRC 0 on 605 of 3,024 windows
+     - 0 router violations; DRC 0 on 605 of 3,024 windows, and 0 on each of six more draws
      - 15,346 (sign-off's cell area)
