@@ -78,7 +78,7 @@ earlier, and its mean (826.3 ps at SS) lies 13.7 ps before sign-off's (840.0 ps 
 registers), which is the gap between the two hold figures on those paths.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit 2bcc685. The layouts of top-r4 to top-e5 are built on the frozen
+written after commit 3652ca2. The layouts of top-r4 to top-e5 are built on the frozen
 RTL and the partition views of run bank-r6. They keep top-r2's placement and tree (flow of
 commit 7194d08) and top-r3's global route and repair; the second balance, the touch-up and the
 final full route come from the flow of commit 6b363b8, the first ECO from commit a050693, the
@@ -114,9 +114,8 @@ commit d0fe877 and the fourth from commit 97671c0.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  1d2b3de with an empty `HOME`, in 47 minutes beside two DRC runs of 7 jobs each (about 22
-  minutes alone on commit 8a67303); the commits after it change only run records, documents
-  and the README's picture.
+  3652ca2 with an empty `HOME`, in 13 minutes with the machine to itself; the commits after it
+  change only the README.
 - The top's first detailed route without violations (top-r3, six passes) and its full sign-off
   (top-s2), in which lock, design, bench, structure, crossings, equivalence, gate simulation,
   LVS (no shorts), routing, DRC (605 of 3,024 windows sampled) and IR (1.75%) pass. Its levels
