@@ -34,7 +34,8 @@ case $level in
     hlu)
         stages=(synth floorplan place cts grt route eco eco2 eco3 eco4 final handoff)
         scripts=flow/scripts
-        place="$scripts/top_scan_stitch.tcl $scripts/top_regions_release.tcl $scripts/top_place_repair.tcl"
+        place="$scripts/top_scan_stitch.tcl $scripts/top_regions_release.tcl $scripts/top_place_repair.tcl \
+            $scripts/top_feed_repeaters.tcl"
         cts="$scripts/top_pre_cts.tcl $scripts/top_post_cts.tcl $scripts/top_trunk_common.tcl $scripts/top_cts_leaves.tcl \
             $scripts/top_cts_centre.tcl $scripts/top_cts_balance.tcl $scripts/top_scan_reorder.tcl"
         grt="$scripts/top_route_layers.tcl $scripts/top_route_balance.tcl $scripts/top_band_balance.tcl \
