@@ -12,7 +12,7 @@ JOBS ?= 4
 	top-floorplan-check-bad ci-bank-early ci-top-early model signoff clean
 .PHONY: bank-clock bank-view-limits signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 floorplan-bank floorplan-top vt-share vt-share-bank \
 	vt-share-top vt-share-bad flat-timing port-skew flat-timing-bad port-skew-bad flat-timing-placed reset-x reset-x-bad \
-	formal-pair formal-pair-bad exception-proof exception-proof-bad
+	formal-pair formal-pair-bad exception-proof exception-proof-bad top-eco-pins
 
 all: bench
 
@@ -167,6 +167,23 @@ SIGNOFF_TOP_OUT := $(SIGNOFF_OUT)/hlu
 SCRIPTS_OUT ?= $(SIGNOFF_OUT)/scripts
 FINAL_BANK_DB ?= $(BUILD)/hlu_bank/results/asap7/hlu_bank/base/6_final.odb
 FINAL_TOP_DB ?= $(BUILD)/hlu/results/asap7/hlu/base/6_final.odb
+
+# ECO for the partitions' input pins over their slew limit on the routed top, then fill, extraction, the final
+# report and GDS. It runs outside the stage chain, on top-e5's routed database, which was routed against views
+# without pin limits. The routed database before it is kept as 5_route_before_pins.odb on the first run, and a
+# run again starts from that copy.
+HLU_ECO_PIN_SPEF ?= 5_eco4_after.spef
+HLU_ECO_PIN_SLEW ?= 300
+HLU_ECO_PIN_BUFFER ?= BUFx4f_ASAP7_75t_R
+top-eco-pins: top-views
+	test -e $(TOP_RESULTS)/5_route_before_pins.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_pins.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_pins.tcl RUN_LOG_NAME_STEM=5_4_eco_pins \
+		NUM_CORES=$(TOP_ROUTE_CORES) HLU_ECO_ODB=5_route_before_pins.odb HLU_ECO_SPEF=$(HLU_ECO_PIN_SPEF) \
+		HLU_ECO_PIN_SLEW=$(HLU_ECO_PIN_SLEW) HLU_ECO_PIN_BUFFER=$(HLU_ECO_PIN_BUFFER)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_pins_after \
+		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_pins_after.spef HLU_ECO_REPORT=5_eco_pins_after.rpt
+	$(TOP_ORFS) do-final
+	$(TOP_ORFS) do-gds
 
 # the shift simulation reads the final databases
 signoff: export BANK_NETLIST := $(FINAL_BANK_DB)

@@ -46,12 +46,14 @@ case $level in
         eco2="$scripts/top_eco2.tcl"
         eco3="$scripts/top_eco3.tcl"
         final="$scripts/top_layer_rc.tcl"
+        # the partition pin ECO runs outside the chain (make top-eco-pins)
+        outside="$scripts/top_eco_pins.tcl"
 
         # A script belongs to the first stage that reads it. Any top script not named above counts for the
         # floorplan, so that a new one can only cause too many runs, never too few.
         floorplan="flow/pins/hlu_pins.csv"
         for script in "$scripts"/top_*.tcl; do
-            case " $place $cts $grt $eco $eco2 $eco3 $final $scripts/top_image.tcl " in
+            case " $place $cts $grt $eco $eco2 $eco3 $final $outside $scripts/top_image.tcl " in
                 *" $script "*) ;;
                 *) floorplan="$floorplan $script" ;;
             esac
