@@ -175,11 +175,13 @@ FINAL_TOP_DB ?= $(BUILD)/hlu/results/asap7/hlu/base/6_final.odb
 HLU_ECO_PIN_SPEF ?= 5_eco4_after.spef
 HLU_ECO_PIN_SLEW ?= 300
 HLU_ECO_PIN_BUFFER ?= BUFx4f_ASAP7_75t_R
+HLU_ECO_PIN_RISE ?= 20
 top-eco-pins: top-views
 	test -e $(TOP_RESULTS)/5_route_before_pins.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_pins.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_pins.tcl RUN_LOG_NAME_STEM=5_4_eco_pins \
 		NUM_CORES=$(TOP_ROUTE_CORES) HLU_ECO_ODB=5_route_before_pins.odb HLU_ECO_SPEF=$(HLU_ECO_PIN_SPEF) \
-		HLU_ECO_PIN_SLEW=$(HLU_ECO_PIN_SLEW) HLU_ECO_PIN_BUFFER=$(HLU_ECO_PIN_BUFFER)
+		HLU_ECO_PIN_SLEW=$(HLU_ECO_PIN_SLEW) HLU_ECO_PIN_BUFFER=$(HLU_ECO_PIN_BUFFER) \
+		HLU_ECO_PIN_RISE=$(HLU_ECO_PIN_RISE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_pins_after \
 		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_pins_after.spef HLU_ECO_REPORT=5_eco_pins_after.rpt
 	$(TOP_ORFS) do-final

@@ -4,8 +4,8 @@
 # The feed nets run from a register between a pair's partitions to the same pin on both, about 110 um apart.
 # On top-e5 the router detoured them to 150 to 380 um through the crowded strip along the partitions' edge,
 # and 1,184 partition pins came in over the views' 320 ps limit at the slow corner (run top-s9). Every
-# partition pin over HLU_ECO_PIN_SLEW at the slow corner gets its own buffer halfway from the driver, on the
-# driver's row, so that neither wire runs more than about half the span. The earlier stages' rules skip
+# partition pin over HLU_ECO_PIN_SLEW at the slow corner gets its own buffer halfway from the driver along the
+# strip, so that neither wire runs more than about half the span. The earlier stages' rules skip
 # partition pins, since the views that they were written against carried no pin limits.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -68,7 +68,10 @@ proc eco_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# one buffer a slow pin, halfway along x on the driver's row
+# One buffer a slow pin, halfway along x and HLU_ECO_PIN_RISE above the driver, in the band's free rows. On
+# the driver's own row the new nets had to cross the channel mouths inside the strip, among the wires of the
+# nets left alone, and the global route failed there with 222 tracks of overflow.
+set rise [expr {int($::env(HLU_ECO_PIN_RISE) * [$block getDbUnitsPerMicron])}]
 set buffer_master [[ord::get_db] findMaster $::env(HLU_ECO_PIN_BUFFER)]
 if {$buffer_master eq "NULL"} {
   error "no master $::env(HLU_ECO_PIN_BUFFER)"
@@ -91,7 +94,7 @@ dict for {net_name entries} $slow_pins {
     lassign $entry iterm slew hold
     lassign [eco_centre [$iterm getBBox]] pin_x pin_y
     set buffer [odb::dbInst_create $block $buffer_master eco_pin_buffer_$added]
-    $buffer setLocation [expr {($driver_x + $pin_x) / 2}] $driver_y
+    $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {$driver_y + $rise}]
     $buffer setPlacementStatus PLACED
     set buffer_net [odb::dbNet_create $block eco_pin_buffer_${added}_net]
     $iterm disconnect
