@@ -837,6 +837,13 @@ leaves each half, and the two results meet at the lane's FIFO. Global routing ke
 0.25 of M2 and M3, where the cells' pins are reached, and 0.10 of M4 to M7, which carry
 the band's long nets.
 
+Against the partition's input pin limits, the placement's repair buffers the far branch of
+most feed nets, and it puts each repeater where that branch leaves the driver's side, which is
+the mouth of the pair's channel. The flow therefore moves each such repeater to the middle of
+its own span before the setup repair, so that the repeaters spread along the strip like the
+pins that they drive. Left at the mouths, about a thousand of them a pair made the global
+route of run make-signoff-2 end with 256 tracks of overflow there.
+
 .. list-table:: Pins against edges, 8 banks
    :header-rows: 1
    :widths: 25 15 60

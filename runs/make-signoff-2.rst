@@ -91,5 +91,53 @@ and ``make top-route`` stopped there::
 
 The overflow is local (at most two tracks on any edge, 256 in all, at 20.6% of the resources
 used): the placement against the limited views, with 4,085 more cells than top-r2's, is not
-globally routable with the present settings. Its congestion map was not read; the database is
-``5_1_grt-failed.odb`` in the clone's build.
+globally routable with the present settings.
+
+Cause and fix
+=============
+
+The congestion report puts 219 of its 222 marked cells in one patch, x 500 to 550 um and y 214
+to 240 um, over the channel between partitions 4 and 5 and just above their pin edges. Cell area
+in 5 by 2 um bins there reads 90 to 100% in the four rows above the edge in both the clone's
+tree database and top-r2's; the clone has another 4 um of rows at 70 to 97% east of x 470. In
+the feed strip of pair 2 the clone holds 8,789 buffers named ``wire*`` by the placement's repair,
+against 4,712 in top-r2's. A feed net of the clone shows why::
+
+    feed_key[2008]: gen_feed[2].u_feed/_1936_/Y INVx2 (553.9, 224.1)   driver
+    feed_key[2008]: gen_bank[5].u_bank/key_lane[216]                    near pin
+    feed_key[2008]: wire9447/A BUFx6f (517.7, 225.2)                    repeater
+      net9446:      gen_bank[4].u_bank/key_lane[216]                    far pin
+
+The repair splits each far branch where it leaves the driver's side, at the channel's mouth, so
+about a thousand repeaters a pair and their pins gather in a few square microns that every feed
+net of the pair crosses anyway. A trial on the clone's tree database moved each repeater that
+drives a single partition pin from a feed register to the middle of its own span (x halfway
+between driver and pin, same row), legalised, and ran the global route with 8 overflow
+iterations beside the same route of the unchanged database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree database
+     - Repeaters moved
+     - Overflow after 8 iterations
+     - Wirelength (um)
+   * - as built
+     - 0
+     - 869
+     - 3,009,549
+   * - repeaters in the middle of their span
+     - 4,058
+     - 37
+     - 2,972,796
+
+The move went into the placement's repair hook (commit ba685f6), and the clone ran ``make
+top-grt`` from the placement again. Its global route ended with no overflow after 11 of its 30
+overflow iterations (920 s)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3963263       1067439           26.93%             0 /  0 /  0
+    M4             4323141       1159943           26.83%             0 /  0 /  0
+    M6             3267909        624858           19.12%             0 /  0 /  0
+    Total         23873238       4770032           19.98%             0 /  0 /  0
+
