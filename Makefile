@@ -171,7 +171,10 @@ FINAL_TOP_DB ?= $(BUILD)/hlu/results/asap7/hlu/base/6_final.odb
 # ECO for the partitions' input pins over their slew limit on the routed top, then fill, extraction, the final
 # report and GDS. It runs outside the stage chain, on top-e5's routed database, which was routed against views
 # without pin limits. The routed database before it is kept as 5_route_before_pins.odb on the first run, and a
-# run again starts from that copy.
+# run again starts from that copy unless HLU_ECO_PIN_ODB and HLU_ECO_PIN_SPEF name another routed database and
+# its extraction, such as copies of the first round's result (5_route_pins1.odb, 5_eco_pins1_after.spef).
+# HLU_ECO_PIN_CELL_SLEW, where set, lists cell input pins over it too.
+HLU_ECO_PIN_ODB ?= 5_route_before_pins.odb
 HLU_ECO_PIN_SPEF ?= 5_eco4_after.spef
 HLU_ECO_PIN_SLEW ?= 300
 HLU_ECO_PIN_BUFFER ?= BUFx4f_ASAP7_75t_R
@@ -179,9 +182,9 @@ HLU_ECO_PIN_RISE ?= 20
 top-eco-pins: top-views
 	test -e $(TOP_RESULTS)/5_route_before_pins.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_pins.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_pins.tcl RUN_LOG_NAME_STEM=5_4_eco_pins \
-		NUM_CORES=$(TOP_ROUTE_CORES) HLU_ECO_ODB=5_route_before_pins.odb HLU_ECO_SPEF=$(HLU_ECO_PIN_SPEF) \
+		NUM_CORES=$(TOP_ROUTE_CORES) HLU_ECO_ODB=$(HLU_ECO_PIN_ODB) HLU_ECO_SPEF=$(HLU_ECO_PIN_SPEF) \
 		HLU_ECO_PIN_SLEW=$(HLU_ECO_PIN_SLEW) HLU_ECO_PIN_BUFFER=$(HLU_ECO_PIN_BUFFER) \
-		HLU_ECO_PIN_RISE=$(HLU_ECO_PIN_RISE)
+		HLU_ECO_PIN_RISE=$(HLU_ECO_PIN_RISE) HLU_ECO_PIN_CELL_SLEW=$(HLU_ECO_PIN_CELL_SLEW)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_pins_after \
 		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_pins_after.spef HLU_ECO_REPORT=5_eco_pins_after.rpt
 	$(TOP_ORFS) do-final

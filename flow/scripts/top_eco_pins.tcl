@@ -53,8 +53,27 @@ foreach inst [$block getInsts] {
   }
 }
 eco_note "partition pins over $::env(HLU_ECO_PIN_SLEW) ps at the slow corner: $count on [dict size $slow_pins] nets"
+
+# with HLU_ECO_PIN_CELL_SLEW, cell input pins over it as well; their buffers go halfway in both directions
+set cell_count 0
+if {[info exists ::env(HLU_ECO_PIN_CELL_SLEW)] && $::env(HLU_ECO_PIN_CELL_SLEW) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::env(HLU_ECO_PIN_CELL_SLEW)} continue
+      dict lappend slow_pins [[$iterm getNet] getName] [list $iterm $slew [get_property $pin slack_min]]
+      incr cell_count
+    }
+  }
+  eco_note "cell pins over $::env(HLU_ECO_PIN_CELL_SLEW) ps at the slow corner: $cell_count"
+}
+set count [expr {$count + $cell_count}]
 if {$count == 0} {
-  error "no partition pin over $::env(HLU_ECO_PIN_SLEW) ps: nothing for this stage to do"
+  error "no pin over the listed slews: nothing for this stage to do"
 }
 
 remove_fillers
@@ -94,7 +113,12 @@ dict for {net_name entries} $slow_pins {
     lassign $entry iterm slew hold
     lassign [eco_centre [$iterm getBBox]] pin_x pin_y
     set buffer [odb::dbInst_create $block $buffer_master eco_pin_buffer_$added]
-    $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {$driver_y + $rise}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set buffer_y [expr {$driver_y + $rise}]
+    } else {
+      set buffer_y [expr {($driver_y + $pin_y) / 2}]
+    }
+    $buffer setLocation [expr {($driver_x + $pin_x) / 2}] $buffer_y
     $buffer setPlacementStatus PLACED
     set buffer_net [odb::dbNet_create $block eco_pin_buffer_${added}_net]
     $iterm disconnect
