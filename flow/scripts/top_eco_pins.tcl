@@ -96,6 +96,7 @@ if {$buffer_master eq "NULL"} {
   error "no master $::env(HLU_ECO_PIN_BUFFER)"
 }
 set added 0
+set index 0
 dict for {net_name entries} $slow_pins {
   set net [$block findNet $net_name]
   set driver NULL
@@ -112,7 +113,11 @@ dict for {net_name entries} $slow_pins {
   foreach entry $entries {
     lassign $entry iterm slew hold
     lassign [eco_centre [$iterm getBBox]] pin_x pin_y
-    set buffer [odb::dbInst_create $block $buffer_master eco_pin_buffer_$added]
+    # an earlier round's buffers keep their names
+    while {[$block findInst eco_pin_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_pin_buffer_$index]
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set buffer_y [expr {$driver_y + $rise}]
     } else {
@@ -120,7 +125,7 @@ dict for {net_name entries} $slow_pins {
     }
     $buffer setLocation [expr {($driver_x + $pin_x) / 2}] $buffer_y
     $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $block eco_pin_buffer_${added}_net]
+    set buffer_net [odb::dbNet_create $block eco_pin_buffer_${index}_net]
     $iterm disconnect
     $iterm connect $buffer_net
     [$buffer findITerm A] connect $net
@@ -128,7 +133,7 @@ dict for {net_name entries} $slow_pins {
     eco_note [format "%s/%s at %.0f ps, hold slack %.1f ps, %.0f um from %s; buffer eco_pin_buffer_%d halfway" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $hold \
       [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double([$block getDbUnitsPerMicron])}] \
-      [[$driver getInst] getName] $added]
+      [[$driver getInst] getName] $index]
     incr added
   }
 }
