@@ -141,3 +141,24 @@ overflow iterations (920 s)::
     M6             3267909        624858           19.12%             0 /  0 /  0
     Total         23873238       4770032           19.98%             0 /  0 /  0
 
+
+The rest of the global-route stage ran to its end (04:59 UTC), and its timing is far from met, so
+the top was not routed in detail. Each step's worst slack in the flow's timer, with the band's
+balance and the trunk's leads from its reports::
+
+    global route, band balanced   band 656.1 to 925.4 ps slow, 463 delay buffers, target 810.6 ps
+                                  trunk on M6-M7: leads 120 to 144 ps, then -29.8 to +58.1 ps
+                                  setup -135.3 ps, hold -48.6 ps
+    repair                        setup -49.0 ps, hold -14.9 ps (1,845 hold endpoints found)
+    band balanced again           band 793.1 to 1106.2 ps slow, 992 delay buffers, target 971.9 ps
+                                  setup -178.8 ps, hold -206.3 ps
+    last repair                   setup -92.0 ps (u_update's clock gate enable),
+                                  hold -174.1 ps (2,294 endpoints found; a synchroniser's scan input)
+
+The band's balance takes its target at the latest 2% of the band's registers, so each balance
+pads the rest of the band up to a late edge that the previous one and the repair in between have
+moved out: the band's mean went from 618 ps after the tree to 751 ps and 897 ps (slow corner),
+and the second balance broke hold on 2,294 endpoints that the last repair could not mend. On the
+placement of top-r2 the same steps had ended near timing (run top-r4). The target, and whether
+the second balance is needed at all, have to be settled before the rebuilt top is routed; ``make
+signoff`` has not been run to its end at this commit.

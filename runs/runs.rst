@@ -439,10 +439,32 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - both
      - clean checkout: partition rebuilt to GDS, views, register latency and limits; top placed
        against them and through its tree; restarted at commit 0babe8a after the band balance
-       overshot; the top's global route at commit 47ab8b6 ended with 256 tracks of overflow
-     - -85.6 after the tree's repair (first start)
-     - -84,467 (flow's constraints)
-     - -40.6 after the tree's repair (first start)
-     - 256 (GRT-0116)
+       overshot; the top's global route at commit 47ab8b6 ended with 256 tracks of overflow; with
+       the feed repeaters moved to the middle of their span (commit ba685f6) the global-route
+       stage ran to its end, with setup and hold far from met
+     - -92.0 at the end of the global-route stage (commit ba685f6)
+     - -84,679 (flow's constraints, same)
+     - -173.8 (flow's two corners; 2,294 endpoints before its last hold repair)
+     - 256 (GRT-0116) at 47ab8b6; 0 at ba685f6
      - not run
      - 13,496 (placed top, taps aside)
+   * - `top-e6 <top-e6.rst>`_
+     - hlu
+     - partition pin ECO on top-e5's route (1,572 buffers, one a partition pin over 300 ps),
+       detailed route of the whole die from the guides; the first attempt's global route failed
+     - +5.6 (routed, the stage's own extraction)
+     - 0
+     - +4.1 (the stage's own extraction)
+     - 222 (GRT-0116, first attempt); 0
+     - 0 after ten passes
+     - not read
+   * - `top-s10 <top-s10.rst>`_
+     - hlu
+     - sign-off of top-e6's final stage, stopped by hand during DRC: slack passes, electrical
+       OPEN with 39 pins over their slew limit at SS (1,184 on top-e5)
+     - +6.9
+     - 0
+     - +4.2 at SS and FF (met)
+     - 0
+     - not ended
+     - not read

@@ -38,15 +38,27 @@ did not judge them, though flat timing did (see below). The partition's views no
 kit's 320 ps limit on every input pin (`make bank-view-limits`), and against them the same
 layout fails sign-off's electrical check with 1,184 partition input pins over the limit at SS,
 up to 659 ps (run top-s9); `signoff/pending` lists `hlu:electrical` with those figures.
+A partition pin ECO on top-e5's route (`make top-eco-pins`, run top-e6) gave each partition pin
+over 300 ps its own buffer halfway from its driver (1,572 buffers) and routed the whole die
+again without violations. Its sign-off (run top-s10, stopped by hand during DRC to free memory)
+read 39 pins over their limit at SS (37 partition pins, up to 417.6 ps, and two cell pins at
+324.1 and 320.0 ps), 4 at TT and 1 at FF, and passed every other check that ended, slack among
+them (setup +6.9 ps at SS, hold +4.2 ps at SS and FF). A second round on that layout, 160
+partition pins and 6 cell pins over their lists, is under way at this commit.
 
 The flow has changed since top-e5 in ways that only a new top layout can show: the partition's
 limits above, a partition trunk built as a binary tree and balanced at both corners against the
 partition registers' mean latency, which the partition's flow now writes beside its views
 (`make bank-clock`), and a band balance that pads branches only up to its target, where it had
 carried the whole band 228 ps past it on the rebuild. A rebuild of both levels from a clean
-checkout (run make-signoff-2) stopped in the top's global route: the partition was rebuilt twice
-with the same views, latency and limits, and the top, placed against them with 4,085 more cells
-than top-r2's placement, ended its global route with local overflow (256 tracks, GRT-0116). Tried on a copy of top-r2's placement, the binary trunk met the band within 5 ps at both
+checkout (run make-signoff-2) stopped in the top's global-route stage: the partition was rebuilt
+twice with the same views, latency and limits, and the top, placed against them with 4,085 more
+cells than top-r2's placement, first ended its global route with local overflow (256 tracks,
+GRT-0116). The placement's repair had put about a thousand feed repeaters a pair at the mouth of
+the pair's channel; with each moved to the middle of its own span (commit ba685f6) the global
+route ends with none. The stage then ended with setup at -92.0 ps and hold at -174.1 ps, because
+the band's second balance pads the band up to the late edge that the repair has moved out (its
+mean went from 618 to 897 ps at SS), so the rebuilt top was not routed in detail. Tried on a copy of top-r2's placement, the binary trunk met the band within 5 ps at both
 corners on placement estimates; on global-route parasitics, with its nets routed again on M6-M7,
 the partitions' leads ended within 40 ps at both corners but 34 to 54 ps apart between them (run
 top-c4), so it is not yet known whether the rebuilt layout passes flat port skew.
@@ -94,7 +106,7 @@ earlier, and its mean (826.3 ps at SS) lies 13.7 ps before sign-off's (840.0 ps 
 registers), which is the gap between the two hold figures on those paths.
 
 Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit 02651a9. The layouts of top-r4 to top-e5 are built on the frozen
+written after commit 14fbb2f. The layouts of top-r4 to top-e5 are built on the frozen
 RTL and the partition views of run bank-r6. They keep top-r2's placement and tree (flow of
 commit 7194d08) and top-r3's global route and repair; the second balance, the touch-up and the
 final full route come from the flow of commit 6b363b8, the first ECO from commit a050693, the
@@ -130,8 +142,9 @@ commit d0fe877 and the fourth from commit 97671c0.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  02651a9 with an empty `HOME`, in 14 minutes beside the rebuild of make-signoff-2; the commits
-  after it change only the README, the records, the specification and the review table.
+  02f476f with an empty `HOME`, in 17 minutes beside the partition pin ECO; the commits after it
+  change the partition pin ECO's script and make target, which CI does not run, the README, the
+  records and the specification.
 - The top's first detailed route without violations (top-r3, six passes) and its full sign-off
   (top-s2), in which lock, design, bench, structure, crossings, equivalence, gate simulation,
   LVS (no shorts), routing, DRC (605 of 3,024 windows sampled) and IR (1.75%) pass. Its levels
@@ -173,14 +186,16 @@ commit d0fe877 and the fourth from commit 97671c0.
 
 - The top is not signed off: against partition views that carry the kit's 320 ps limit on every
   input pin, top-e5's layout has 1,184 partition input pins over it at SS, 760 at TT and 622 at
-  FF (run top-s9, `hlu:electrical` in `signoff/pending`). The rebuild of make-signoff-2 repairs
-  those nets from its placement on (13,254 buffers inserted at placement, 72,624 placed cells in
-  the top against 68,539 in top-r2's placement) and has not reached its sign-off.
+  FF (run top-s9, `hlu:electrical` in `signoff/pending`), and after the partition pin ECO (run
+  top-e6) 39, 4 and 1 (run top-s10, which was stopped before its clocks, LVS, routing and DRC
+  checks). The ECO runs outside the stage chain, on top-e5's database; `make signoff` does not
+  run it.
 - `make signoff` from a clean checkout (run make-signoff-2) has not completed: the partition's
-  steps passed, and the top's placement against the limited views and its tree were built, but
-  its global route ended with 256 tracks of local overflow after 30 iterations (GRT-0116), so the
-  top's route stage fails at this commit. Its stages are kept by content, so a later run goes on
-  from the last stage that completed.
+  steps passed, and the top's placement against the limited views, its tree and its global route
+  (no overflow since commit ba685f6) were built, but the global-route stage ends with setup at
+  -92.0 ps and hold at -174.1 ps on 2,294 endpoints, after the band's second balance raised its
+  target from 810.6 to 971.9 ps with 992 delay buffers. The top was not routed in detail. Its
+  stages are kept by content, so a later run goes on from the last stage that completed.
 - The binary partition trunk has been measured only on a test copy (run top-c4). On the signal
   layers its 52 um stretches took 9 to 46 ps of wire delay at global route; routed again alone on
   M6-M7 (the flow since commit 47ab8b6) it reached the partitions about 135 ps sooner, and after
@@ -218,7 +233,8 @@ commit d0fe877 and the fourth from commit 97671c0.
   count that fits, so its wire delay must come down. The flow now builds the trunk as a binary
   tree balanced at both corners (see above and run top-c4); no routed layout of it exists yet.
 - `make signoff` has not yet run end to end on one commit: the clean rebuild of make-signoff-1
-  stopped in the top's global route, and that of make-signoff-2 is under way (see above).
+  stopped in the top's global route, and that of make-signoff-2 at the end of the top's
+  global-route stage (see above).
 - The top's layouts from top-r4 to top-e5 use the views of bank-r6; the flow at this commit rebuilds the partition as
   in bank-r9, whose setup margin is +0.23 ps.
 - The four-state reset run reads the RTL through Yosys, because Icarus 13 does not compile some
