@@ -468,3 +468,13 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - not ended
      - not read
+   * - `top-e7 <top-e7.rst>`_
+     - hlu
+     - second round of the partition pin ECO on top-e6's route (166 buffers, 330 nets); global
+       route without overflow; lost with the machine after the detailed route's first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 54,426 after the first pass; not ended
+     - not read

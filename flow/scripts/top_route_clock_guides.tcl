@@ -5,40 +5,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
-set block [ord::get_db_block]
-set clock_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set clock_guides [$net getName] $guides
-}
-utl::report "clock guides: [dict size $clock_guides] clock nets kept"
+source [file join [file dirname [info script]] top_clock_guides_common.tcl]
+hlu_save_clock_guides
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_guides.rpt -congestion_iterations 30 -verbose
 
-set restored 0
-dict for {name guides} $clock_guides {
-  set net [$block findNet $name]
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $guides {
-    lassign $entry layer via x0 y0 x1 y1 congested jumper term
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net $layer $via $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-    incr restored
-  }
-}
-utl::report "clock guides: $restored guide boxes restored"
+hlu_restore_clock_guides
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

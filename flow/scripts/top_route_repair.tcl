@@ -29,12 +29,17 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Every net is routed afresh at the end. With incremental routes here, the 12,427 nets that repair or
 # legalisation touched kept compact guides of their own, and the detailed router's first pass had 97,141
-# violations at 60% of the die against 22,423 before the repair.
+# violations at 60% of the die against 22,423 before the repair. The clock nets keep the guides that the band
+# and the trunk were balanced on (top_clock_guides_common.tcl): rerouted with the rest, they had spread the band
+# over 313 ps at SS on make-signoff-2's layout, and the second balance after it broke hold on 2,294 endpoints.
 detailed_placement
 check_placement -verbose
+source [file join [file dirname [info script]] top_clock_guides_common.tcl]
+hlu_save_clock_guides
 global_connect
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt -congestion_iterations 30 -verbose
+hlu_restore_clock_guides
 
 estimate_parasitics -global_routing
 utl::report "route repair: after"
