@@ -142,9 +142,9 @@ commit d0fe877 and the fourth from commit 97671c0.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  02f476f with an empty `HOME`, in 17 minutes beside the partition pin ECO; the commits after it
-  change the partition pin ECO's script and make target, which CI does not run, the README, the
-  records and the specification.
+  73557c6 with an empty `HOME`, on a newly installed machine whose packages `.ci/run` installed,
+  in 38 minutes beside a rebuild of the partition; the commits after it change the top's
+  global-route stage, which CI does not run, the README and the records.
 - The top's first detailed route without violations (top-r3, six passes) and its full sign-off
   (top-s2), in which lock, design, bench, structure, crossings, equivalence, gate simulation,
   LVS (no shorts), routing, DRC (605 of 3,024 windows sampled) and IR (1.75%) pass. Its levels
