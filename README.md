@@ -142,9 +142,9 @@ commit d0fe877 and the fourth from commit 97671c0.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI), which covers the
   one mutant that the ports cannot reach.
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  73557c6 with an empty `HOME`, on a newly installed machine whose packages `.ci/run` installed,
-  in 38 minutes beside a rebuild of the partition; the commits after it change the top's
-  global-route stage, which CI does not run, the README and the records.
+  bb7426d with an empty `HOME`, on a newly installed machine, in 41 minutes beside the top's
+  placement and the partition's sign-off (and on 73557c6 before it, in 38 minutes); the commits
+  after it change the README and the records.
 - The top's first detailed route without violations (top-r3, six passes) and its full sign-off
   (top-s2), in which lock, design, bench, structure, crossings, equivalence, gate simulation,
   LVS (no shorts), routing, DRC (605 of 3,024 windows sampled) and IR (1.75%) pass. Its levels
