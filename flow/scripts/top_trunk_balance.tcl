@@ -40,9 +40,17 @@ set clock_net [[$block findBTerm clk] getNet]
 set root [$block findInst clk_trunk_root]
 set root_box [[$root findITerm Y] getBBox]
 set delay_location [list [$root_box xMin] [expr {[$root_box yMin] - [ord::microns_to_dbu 1.0]}]]
+# The balance's incremental routes keep the clock nets above the leaves on M6 and M7, as hlu_trunk_upper routed
+# the trunk. Under the signal layers' range, each round routed the trunk segments whose loads its tap buffers had
+# changed on M2 to M7 again: on make-signoff-2's layout (and run top-r5's) the partitions' leads went from 120 to
+# 144 ps at SS on M6 and M7 to -29.8 to +58.1 ps after 48 tap buffers in three rounds; held on M6 and M7, the
+# same balance of the same global route ended within -16.4 to +10.2 ps over both corners with 17 tap buffers and
+# 6 at the common point (run top-r5's trial).
+set_routing_layers -clock M6-M7
 global_route -start_incremental
 hlu_trunk_balance $insertion $taps $centre $clock_net $delay_location $pad_master "route_" hlu_trunk_route
 detailed_placement
 global_route -end_incremental
+set_routing_layers -clock M2-M7
 estimate_parasitics -global_routing
 hlu_trunk_report "after" $insertion $taps
