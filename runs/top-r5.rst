@@ -79,7 +79,7 @@ signal layers, as the trunk had been before it was moved up.
 
 A trial ran the same global-route step (``do-5_1_grt``, four threads) from a copy of this
 run's tree database, with the balance's incremental routes held to M6 and M7 for the clock nets
-above the leaves (commit of this record). Up to the trunk's balance it read the same figures;
+above the leaves (commit 597e1da). Up to the trunk's balance it read the same figures;
 the balance then took 17 tap buffers in place of 48::
 
     trunk: 17 delay buffers added in early partitions' taps
@@ -95,6 +95,6 @@ the balance then took 17 tap buffers in place of 48::
     trunk: after, band registers' mean 751.1 ps slow and 476.0 ps fast, worst partition lead 16.4 ps
 
 The partitions now stand within 16.4 ps of the band's mean at both corners, against 58.1 ps,
-where flat port skew allows 50 ps less the partition's own spread of its registers (13.8 ps
-before and 26.2 ps after their mean). The fix is in the flow from this commit on; the run's
+where flat port skew allows 50 ps less the partition's own spread of its registers (15.3 ps
+before and 26.7 ps after their mean at SS, from the latency beside the views). The fix is in the flow from this commit on; the run's
 own global-route stage had passed the trunk's balance before it was found, and goes on without it.
