@@ -27,14 +27,14 @@ case $level in
         stages=(1_synth 2_floorplan 3_place 4_cts 5_route 6_final)
         inputs=(
             "rtl/*.sv flow/hlu_bank/config.mk flow/sdc/hlu_bank.*.sdc flow/flow.mk"
-            "flow/pins/hlu_bank_pins.csv flow/scripts/hlu_bank_*.tcl flow/scripts/views_check.tcl"
+            "flow/pins/hlu_bank_pins.csv flow/scripts/hlu_bank_*.tcl flow/scripts/spare_cells.tcl flow/scripts/views_check.tcl"
             "" "" "" "")
         settings=("" "" "" "" "" "")
         ;;
     hlu)
         stages=(synth floorplan place cts grt route eco eco2 eco3 eco4 final handoff)
         scripts=flow/scripts
-        place="$scripts/top_scan_stitch.tcl $scripts/top_regions_release.tcl $scripts/top_place_repair.tcl \
+        place="$scripts/top_spares.tcl $scripts/spare_cells.tcl $scripts/top_scan_stitch.tcl $scripts/top_regions_release.tcl $scripts/top_place_repair.tcl \
             $scripts/top_feed_repeaters.tcl"
         cts="$scripts/top_pre_cts.tcl $scripts/top_post_cts.tcl $scripts/top_trunk_common.tcl $scripts/top_cts_leaves.tcl \
             $scripts/top_cts_centre.tcl $scripts/top_cts_balance.tcl $scripts/top_scan_reorder.tcl"

@@ -53,6 +53,7 @@ export PLACE_DENSITY = 0.40
 # (RSZ-2008, wire step options empty), kept or virtual alike; the regions place the timing-critical logic,
 # and the design is repaired after legalisation
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HLU_FLOW)/scripts/top_spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(HLU_FLOW)/scripts/top_scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/top_regions_release.tcl
 export POST_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/top_place_repair.tcl

@@ -51,6 +51,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HLU_FLOW)/scripts/hlu_bank_spares.tcl
 export PRE_GLOBAL_PLACE_TCL = $(HLU_FLOW)/scripts/hlu_bank_reserve.tcl
 export POST_GLOBAL_PLACE_TCL = $(HLU_FLOW)/scripts/hlu_bank_scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HLU_FLOW)/scripts/hlu_bank_place_repair.tcl

@@ -7,3 +7,7 @@ unset_path_exceptions -from $key_macros -to $compare_registers
 
 # repair buffers join the supplies
 global_connect
+
+# the spares' room is kept from the global placer only
+source [file join [file dirname [info script]] spare_cells.tcl]
+hlu_soften_spare_blockages

@@ -14,3 +14,7 @@ foreach region [$block getRegions] {
   incr released
 }
 utl::report "regions: $released released before legalisation"
+
+# the spares' room is kept from the global placer only
+source [file join [file dirname [info script]] spare_cells.tcl]
+hlu_soften_spare_blockages

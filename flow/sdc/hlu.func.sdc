@@ -16,11 +16,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM has a typical view only, so it takes twice the cells' derate; it is seen here only
+# the SRAM has a typical view only, so it takes twice the cells' derate: its delays 10% faster and slower,
+# and its setup and hold checks both 10% longer (50 to 55 ps); it is seen here only
 # when the partitions are read flat, since their own views carry it otherwise
 if {[llength [get_lib_cells -quiet */fakeram_256x128]] > 0} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 }
 
 # the flow leaves the scan controls free so that shift paths get hold repair, and sign-off holds them

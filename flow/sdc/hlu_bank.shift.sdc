@@ -17,9 +17,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM has a typical view only, so it takes twice the cells' derate
+# the SRAM has a typical view only, so it takes twice the cells' derate: its delays 10% faster and slower,
+# and its setup and hold checks both 10% longer (50 to 55 ps)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # scan enable held high in sign-off only; the flow leaves it free so that shift paths get hold repair
 if {[info exists ::env(SIGNOFF_MODE)]} {

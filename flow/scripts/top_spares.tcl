@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+# about 1% of the top's own cells, in the lookup core's placement region
+set block [ord::get_db_block]
+set region [$block findRegion lookup_core]
+if {$region eq "NULL"} {
+  utl::error FLW 981 "spares: no lookup_core region"
+}
+set core_box [lindex [$region getBoundaries] 0]
+set box [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]] {
+  ord::dbu_to_microns $value
+}]
+set margin 4.0
+set box [list [expr {[lindex $box 0] + $margin}] [expr {[lindex $box 1] + $margin}] \
+  [expr {[lindex $box 2] - $margin}] [expr {[lindex $box 3] - $margin}]]
+set count [expr {int(ceil(0.01 * [hlu_spare_logic_cells $block]))}]
+hlu_place_spares $count $box lookup_spare
