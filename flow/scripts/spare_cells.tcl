@@ -3,10 +3,6 @@
 # placer out of the room beside it; the blockage is made soft before legalisation, so that later repair
 # may still use the room where it must
 
-set hlu_spare_masters {
-  NAND2x1 NOR2x1 INVx2 BUFx2 AOI22x1 OAI22x1 XNOR2x1 AND2x2 OR2x2 NAND3x1
-}
-
 proc hlu_spare_logic_cells {block} {
   set count 0
   foreach inst [$block getInsts] {
@@ -17,9 +13,47 @@ proc hlu_spare_logic_cells {block} {
   return $count
 }
 
+proc hlu_spare_row {block y} {
+  set best NULL
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$best eq "NULL" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} {
+      set best $row
+    }
+  }
+  return $best
+}
+
+# first x at or east of x where width fits the row between the cells already placed in it (taps)
+proc hlu_spare_free_x {block row x width site_width} {
+  set row_box [$row getBBox]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+  set origin [lindex [$row getOrigin] 0]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $taken {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$origin + (($high - $origin + $site_width - 1) / $site_width) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$row_box xMax]} {
+    utl::error FLW 982 "spares: no room for a cluster in row [$row getName]"
+  }
+  return $x
+}
+
 # count: cells to place; box: {x_low y_low x_high y_high} in um; prefix names the cells and nets
 proc hlu_place_spares {count box prefix} {
-  global hlu_spare_masters
   set block [ord::get_db_block]
   set db [ord::get_db]
   if {[$block findInst ${prefix}_0_tie] ne "NULL"} {
@@ -28,8 +62,9 @@ proc hlu_place_spares {count box prefix} {
   }
 
   set flavor L
+  set names {NAND2x1 NOR2x1 INVx2 BUFx2 AOI22x1 OAI22x1 XNOR2x1 AND2x2 OR2x2 NAND3x1}
   set tie_master [$db findMaster TIELOx1_ASAP7_75t_$flavor]
-  set masters [lmap name $hlu_spare_masters {$db findMaster ${name}_ASAP7_75t_$flavor}]
+  set masters [lmap name $names {$db findMaster ${name}_ASAP7_75t_$flavor}]
   if {$tie_master eq "NULL" || "NULL" in $masters} {
     utl::error FLW 980 "spares: a spare master is missing from the libraries"
   }
@@ -37,7 +72,6 @@ proc hlu_place_spares {count box prefix} {
   set row_height [ord::microns_to_dbu 0.27]
   set site_width [ord::microns_to_dbu 0.054]
   set core [$block getCoreArea]
-  set row_origin [$core yMin]
   lassign [lmap value $box {ord::microns_to_dbu $value}] x_low y_low x_high y_high
 
   # clusters on a grid as square as the box allows
@@ -57,14 +91,16 @@ proc hlu_place_spares {count box prefix} {
       incr width [$master getWidth]
     }
     set x [expr {$x_low + int(($column + 0.5) * $pitch_x) - $width / 2}]
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    set row [expr {int(($y_low + ($line + 0.5) * $pitch_y - $row_origin) / $row_height)}]
-    set y [expr {$row_origin + $row * $row_height}]
-    set orient [expr {$row % 2 ? "MX" : "R0"}]
+    set target [expr {$y_low + int(($line + 0.5) * $pitch_y)}]
+    set row [hlu_spare_row $block $target]
+    set y [[$row getBBox] yMin]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+    set x [hlu_spare_free_x $block $row $x $width $site_width]
+    set orient [$row getOrient]
 
     # tie cell first, then the spares to its east
     set net [odb::dbNet_create $block ${prefix}_${cluster}_tie_lo]
-    $net setDoNotTouch 1
     set tie [odb::dbInst_create $block $tie_master ${prefix}_${cluster}_tie]
     set start $x
     set cells [list $tie]
@@ -91,6 +127,7 @@ proc hlu_place_spares {count box prefix} {
         incr placed
       }
     }
+    $net setDoNotTouch 1
 
     # room of a row above and below and two microns either side
     set margin [ord::microns_to_dbu 2.0]
