@@ -248,8 +248,9 @@ APB port and registers
 The APB port follows APB3. An access completes in the cycle in which ``psel``,
 ``penable`` and ``pready`` are all 1. ``pready`` is 1 only in that cycle, and ``prdata``
 and ``pslverr`` are 0 in all other cycles. Accesses to CTRL, STATUS, SEED_A and SEED_B
-complete with no wait state. A counter read has wait states while its snapshot
-crosses to the core and back, and their number depends on the phase of the two clocks.
+complete with no wait state, except just after an APB reset. A counter read has wait
+states while its snapshot crosses to the core and back, and their number depends on the
+phase of the two clocks.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -294,7 +295,7 @@ crosses to the core and back, and their number depends on the phase of the two c
      - Ways found with bad parity
 
 CTRL, SEED_A and SEED_B read back what was written, and ``presetn`` clears them. The
-core acts on a value written to them within 8 ``pclk`` periods after the end of the
+core acts on a value written to them within 10 ``pclk`` periods after the end of the
 write.
 
 .. list-table:: CTRL fields
@@ -317,7 +318,8 @@ write.
        injection, which makes one later update write store the parity bit of key
        byte 0 inverted. A write that leaves the bit at 1 arms nothing, and neither
        does a copy after a core reset or a seed write. Two arming writes before the
-       arm reaches the core arm once. To arm again, write 0 and then 1.
+       arm reaches the core arm once. An arm that reaches the core while it holds an
+       unused injection adds nothing. To arm again, write 0 and then 1.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -340,7 +342,7 @@ write.
      - no batch is in flight and no update is buffered or in progress
 
 STATUS bits 1 to 4 come from the core through synchronisers and follow it within 3
-``pclk`` periods. Bits 1 and 2 read 0 while the core is in reset.
+``pclk`` periods. Bits 1 to 4 read 0 while the core is in reset.
 
 The counters are 32 bits wide, saturate at 0xFFFFFFFF, and are cleared by the read that
 returns them. They live in the core, so ``rst_n`` clears them and ``presetn`` does not.
@@ -357,7 +359,9 @@ returns them. They live in the core, so ``rst_n`` clears them and ``presetn`` do
      - Each lane with lane-valid 1 whose result is a miss
    * - REPLAY_COUNT
      - In each cycle, each pending half that requested a bank and was neither granted
-       nor merged. Halves that wait at a bank held by an update are not counted.
+       nor merged. Halves that wait at a bank held by an update are not counted. A
+       replay reaches the counter two edges after the edge that registers its bank's
+       grant.
    * - PARITY_COUNT
      - In each lookup read of a bucket while PARITY_EN is 1, the ways with bad parity
        (0 to 4), once per read however many lanes share it
@@ -446,18 +450,19 @@ Batches and updates transferred before the core acts on a change of LOOKUP_EN or
 UPDATE_EN complete normally. PARITY_EN takes effect per bucket read, so the lanes of a
 batch in flight may be checked under either value. The seeds in use change only in a
 cycle in which the request port is closed and no batch is in flight, so that each
-batch is hashed with one pair of seeds. A seed written while the port is open sets
-SEED_PENDING, which closes the port by itself, and batches in flight complete with the
-old seeds. Once no batch is in flight the new seeds are put in use, SEED_PENDING clears
-and the port opens again if LOOKUP_EN is still 1. Software need not write LOOKUP_EN
-for a seed change. Entries installed under the old seeds stay where they are, and are
-found only where the new seeds map them to the same buckets.
+batch is hashed with one pair of seeds. A seed write that changes a seed while the
+port is open sets SEED_PENDING, which closes the port by itself, and batches in flight
+complete with the old seeds. Once no batch is in flight the new seeds are put in use,
+SEED_PENDING clears and the port opens again if LOOKUP_EN is still 1. Software need not
+write LOOKUP_EN for a seed change. Rewriting the seed in use has no effect on
+SEED_PENDING or the port. Entries installed under the old seeds stay where they are,
+and are found only where the new seeds map them to the same buckets.
 
 Parity injection and updates
 ----------------------------
 
 An armed injection applies to the first write, not clear, that the core issues after
-the arm has reached it. A write transferred later than 8 ``pclk`` periods after the end
+the arm has reached it. A write transferred later than 10 ``pclk`` periods after the end
 of the arming CTRL write carries the injection, unless an earlier write has used it. A
 write transferred before that may or may not carry it. A core reset discards an
 injection that the core holds and has not used, and an arm that has not yet reached
@@ -517,7 +522,8 @@ after power-up the outputs are undefined until the reset has acted. The three ou
 stay 0 while ``rst_n`` is low. After the
 release, the request and update ports stay closed through the 256-cycle sweep and
 until the core holds a new configuration copy. No request or update is therefore
-accepted in the first cycle after the release, nor in the 256 cycles that follow. The
+accepted in the first cycle after the release, nor in the 256 cycles that follow. If
+CTRL enables them, both ports open within 264 ``clk`` cycles of the release. The
 core's copy of LOOKUP_EN is 0 until that copy arrives, so the copy puts its seeds in
 use at once.
 
@@ -532,11 +538,12 @@ APB reset
 Within 3 ``pclk`` periods after ``presetn`` falls, ``pready``, ``prdata`` and ``pslverr`` are
 0, and they stay 0 while ``presetn`` is low. An access that is still presented when
 ``presetn`` rises is served after the release. An access whose setup phase falls in the
-first ``pclk`` cycle after the release is served normally, and a counter read then
-completes with the count, because the minimum reset length leaves the crossings at
-rest. The core keeps running during an APB reset. After the release, the copy of the
-cleared registers closes the request and update ports within 8 ``pclk`` periods, and the
-seeds 0 are put in use once no batch is in flight.
+first three ``pclk`` cycles after the release takes up to three wait states and is
+otherwise served normally, and a counter read then completes with the count, because
+the minimum reset length leaves the crossings at rest. The core keeps running during an
+APB reset. After the release, the copy of the cleared registers closes the request and
+update ports within 8 ``pclk`` periods, and the seeds 0 are put in use once no batch is
+in flight.
 
 Scan
 ====
@@ -550,10 +557,12 @@ B0 stepping
 ===========
 
 B0 changes two behaviours. At a bank, a lane that was replayed in each of the last two
-passes wins over lanes that were not, with round-robin among such lanes. This changes
-when lanes are served and not their results, and T covers both arbitrations. A lane
-whose table ID is 0xFF matches a stored entry of any table ID, with the same choice
-among matching ways as in the lane result table. In A0, 0xFF is an ordinary table ID.
+passes wins over lanes that were not, with round-robin among such lanes. A pass of a
+lane is a cycle in which a half of it requests a bank that no update holds, and it is
+lost when such a half is replayed. This changes when lanes are served and not their
+results, and T covers both arbitrations. A lane whose table ID is 0xFF matches a stored
+entry of any table ID, with the same choice among matching ways as in the lane result
+table. In A0, 0xFF is an ordinary table ID.
 
 Partition ports
 ===============

@@ -150,7 +150,8 @@ slew limit, and the partitions' first cells, hold buffers that the partition's o
 put behind its input pins, saw up to 1,435 ps at SS, where the partition was closed with a
 ``BUFx4`` driving its inputs. The partition views carry no slew limit, so neither the top's
 flow nor its sign-off sees those pins; flat timing across the levels does, and on top-s4's
-layout it read setup misses of up to 279 ps into partitions 3 to 5 (see *Runs*, top-s4).
+layout it read estimated setup misses of up to 279 ps into partitions 3 to 5 (see *Runs*,
+top-s4, and `Sizes and margins`_).
 The second ECO stage gives each such driver a larger cell of its family. On its layout (see
 *Runs*, top-s5) setup inside the partitions passes flat at SS, but 1,212 partition pins
 still read over 320 ps there (worst 666 ps), and 1,187 on the layout after the fourth ECO stage
@@ -180,7 +181,8 @@ has no larger cell) driving 86 um, and a 213 um net whose loads lie on both side
 The fourth ECO stage runs the third's script on that layout with one more rule, a buffer beside
 a slow driver that has no larger cell. It added two buffers and gave new guides to four nets; on its layout
 (see *Runs*, top-e5 and top-s8) no pin is over its slew limit, setup and hold are met at every
-corner in both modes (+5.5 ps at SS, +0.5 ps at FF), and the top's full sign-off passed against
+corner in both modes (+5.5 ps at SS and +0.5 ps at FF, both estimates, see `Sizes and
+margins`_), and the top's full sign-off passed against
 the partition views of that time, which carried no limit on their input pins; against views
 with the kit's limit on them the same layout has 1,184 partition pins over it at SS (see *Runs*,
 top-s9).
@@ -296,12 +298,13 @@ In each cycle and for each bank that no update reserves, the requesters are the
 slots with a pending half in that bank. Bucket A halves request banks
 ``0 .. NUM_BANKS/2-1`` and bucket B halves the others, so the two halves of one lookup
 do not meet at one bank. The bank's round-robin pointer picks the first requester at or
-after the pointer, wrapping, and then moves to the lane after the winner. Each
-requester whose row equals the winner's row is merged, and the bank's grant is the
-lookup of that row for all merged lanes. The other requesters stay pending, and each of
-them is one replay event. A bank that an update reserves has no requesters and grants no
-lookup, so its pointer stays where it was and its waiting lanes count no replay. A slot whose two halves have both been granted, at this edge
-or earlier, frees at this edge, and the next queue entry becomes the slot in the
+after the pointer, wrapping, and then moves to the lane after the winner. A core
+reset sets every pointer to lane 0. Each requester whose row equals the winner's row is
+merged, and the bank's grant is the lookup of that row for all merged lanes. The other
+requesters stay pending, and each of them is one replay event. A bank that an update
+reserves has no requesters and grants no lookup, so its pointer stays where it was and
+its waiting lanes count no replay. A slot whose two halves have both been granted, at
+this edge or earlier, frees at this edge, and the next queue entry becomes the slot in the
 following cycle. The key broadcast carries, for each lane, the key of the lane's slot
 in the cycle of the grant.
 
@@ -402,7 +405,7 @@ derived in *Lookup core models*, section Results.
      - 26
      - larger of the two values above
 
-A lookup stays its lane's slot for at most 3N = 24 cycles under A0 and 27 under B0.
+A lookup stays its lane's slot for at most 3N = 24 cycles under A0.
 
 Updates
 =======
@@ -534,15 +537,18 @@ synchroniser).
 
 A signal that crosses into a domain is acted on within three cycles of that domain,
 two for the synchroniser and one for the register that reacts. A crossing into
-``clk`` thus takes up to 0.3 ``pclk`` periods and one into ``pclk`` up to 3. In the worst
-case a write ends just after a copy has loaded the holding register with the old
-values. That copy's request and acknowledge then rise and fall (0.3 + 3 + 0.3 + 3
-periods), and the new copy's request crosses (0.3), which makes 6.9 ``pclk`` periods.
-A value written to CTRL, SEED_A or SEED_B therefore reaches the core within 8 ``pclk``
-periods after the end of the write. STATUS[2] (CONFIG_COPIED) rises only when the new
-copy's acknowledge has risen and fallen again on the ``pclk`` side, which adds up to
-6.6 periods, so software that polls it must allow about 15 ``pclk`` periods. The
-testbench allows 30 and saw at most 18, counted between STATUS reads 3 periods apart.
+``clk`` thus takes up to 0.3 ``pclk`` periods and one into ``pclk`` up to 3. The ``pclk``
+side raises the request one cycle after each load of the holding register, and its next
+load comes one cycle after the falling acknowledge has returned it to idle. In the worst
+case a write ends at the edge at which a copy loads the holding register with the old
+values. That copy raises its request (1 period), its request and acknowledge rise and
+fall (0.3 + 3 + 0.3 + 3), the new copy loads and raises its request (1 + 1), and the
+request crosses (0.3), which makes 9.9 ``pclk`` periods. A value written to CTRL, SEED_A
+or SEED_B therefore reaches the core within 10 ``pclk`` periods after the end of the
+write. STATUS[2] (CONFIG_COPIED) rises only when the new copy's acknowledge has risen
+and fallen again on the ``pclk`` side, which adds 3 + 0.3 + 3 periods to make 16.2, so
+software that polls it must allow about 17 ``pclk`` periods. The testbench allows 30
+and saw at most 18, counted between STATUS reads 3 periods apart.
 
 The core opens the request port through the registered enable ``lookup_open``, which
 is 1 while the copied LOOKUP_EN is 1, no seed change is pending, the sweep is done and
@@ -1057,13 +1063,13 @@ registers.
      - The pair feed register (clock to output about 50 ps) drives about 50 um of
        wire, at about 1 ps per um at SS with OCV, so its arrival lies well inside the
        budget, which keeps the margin of the first plan for 450 um. The partition
-       keeps 1,000 − 550 − 30 (uncertainty) − 55 (SRAM setup of 50 ps with its 10%
-       derate) = 365 ps for the decode and the wire to its farthest macro.
+       keeps 1,000 − 550 − 30 (uncertainty) − 55 (SRAM setup of 50 ps typical with a
+       10% derate) = 365 ps for the decode and the wire to its farthest macro.
    * - Inputs, earliest arrival
-     - 60 ps
-     - The SRAM's 50 ps hold at FF plus 8 ps of hold uncertainty, rounded up, with no
-       credit for the decode. The top's paths to the partition pins must be at least
-       this long at FF.
+     - 65 ps
+     - The SRAM's hold of 50 ps typical with its 10% derate (55 ps), taken at FF, plus
+       8 ps of hold uncertainty, rounded up, with no credit for the decode. The top's paths to the partition pins
+       must be at least this long at FF.
    * - Outputs, latest departure
      - 200 ps
      - Response register clock to output and a buffer to the pin. The top keeps
@@ -1170,7 +1176,10 @@ Sizes and margins
 =================
 
 Sizes are stated at their planned values, and the values measured by synthesis,
-placement, the models and the testbench are entered beside them.
+placement, the models and the testbench are entered beside them. Setup and hold figures
+at SS and FF that take in paths to or from the SRAM macros, such as a whole level's worst
+slack and the compare path, are estimates, because the SRAM model (``fakeram_256x128``)
+has a typical view only.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ set_load 10 $outputs
 set outside [at_mean_arrival clk]
 
 # lookup, write bus, reset and scan from the pair feed registers; nothing of their clock-to-output is counted
-# for hold, so that the partition alone covers the SRAM's 50 ps
+# for hold, so that the partition alone covers the SRAM's 55 ps
 set_input_delay {*}$outside -max 550 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 

@@ -105,8 +105,10 @@ takes the mean clock arrival over the partitions' registers too, which the trunk
 earlier, and its mean (826.3 ps at SS) lies 13.7 ps before sign-off's (840.0 ps over the top's
 registers), which is the gap between the two hold figures on those paths.
 
-Figures come from the runs named beside them, whose records are in `runs/`. This section was
-written after commit 14fbb2f. The layouts of top-r4 to top-e5 are built on the frozen
+Figures come from the runs named beside them, whose records are in `runs/`. Setup and hold
+figures at SS and FF that take in paths to or from the SRAM macros, as every figure for a whole
+level does, are estimates, because the SRAM model (`fakeram_256x128`) has a typical view only.
+This section was written after commit 14fbb2f. The layouts of top-r4 to top-e5 are built on the frozen
 RTL and the partition views of run bank-r6. They keep top-r2's placement and tree (flow of
 commit 7194d08) and top-r3's global route and repair; the second balance, the touch-up and the
 final full route come from the flow of commit 6b363b8, the first ECO from commit a050693, the
@@ -115,11 +117,11 @@ commit d0fe877 and the fourth from commit 97671c0.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +0.23 ps (bank-r9), +4.3 ps (bank-s1) | bank-r9, bank-s1 |
-| same, top level | sign-off after the fourth ECO (SIGNOFF PASS): +5.5 ps at SS (TT +107.3, FF +157.3), met in both modes; after the third +5.1 ps at SS; after the second -167.5 ps on 4 endpoints; after the first -108.9 ps on 2; before the ECOs -121.7 ps on 94 (TNS -1,612 ps) | top-s8, top-s6, top-s5, top-s4, top-s3 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top sign-off after the fourth ECO (SIGNOFF PASS): +0.5 ps at FF, +3.0 ps at SS, +9.6 ps at TT; after the third +1.8 ps at FF; after the second +4.1 ps at FF; after the first -19.1 ps at FF; before the ECOs -13.5 ps at FF and -45.2 ps at SS; flat across the levels after the fourth ECO -10.8 ps at SS on two update-port paths (the project's own check) | bank-r9, bank-s1, top-s8, top-s6, top-s5, top-s4, top-s3 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +0.23 ps (bank-r9), +4.3 ps (bank-s1), estimates | bank-r9, bank-s1 |
+| same, top level | sign-off after the fourth ECO (SIGNOFF PASS): +5.5 ps at SS (TT +107.3, FF +157.3), met in both modes; after the third +5.1 ps at SS; after the second -167.5 ps on 4 endpoints; after the first -108.9 ps on 2; before the ECOs -121.7 ps on 94 (TNS -1,612 ps); estimates at SS and FF | top-s8, top-s6, top-s5, top-s4, top-s3 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +5.39 ps (bank-r9), +0.25 ps (bank-s1); top sign-off after the fourth ECO (SIGNOFF PASS): +0.5 ps at FF, +3.0 ps at SS, +9.6 ps at TT; after the third +1.8 ps at FF; after the second +4.1 ps at FF; after the first -19.1 ps at FF; before the ECOs -13.5 ps at FF and -45.2 ps at SS; flat across the levels after the fourth ECO -10.8 ps at SS on two update-port paths (the project's own check); estimates at SS and FF | bank-r9, bank-s1, top-s8, top-s6, top-s5, top-s4, top-s3 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placement of top-r2 ran with the limit. | eco-trial |
-| compare path keeps 150 ps for B0 | 156.8 ps placed; not read again after routing | bank-p1 |
+| compare path keeps 150 ps for B0 | 156.8 ps placed, an estimate; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.33 cycles (`FIGURE batch_cycles`) | bench, workload run |
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.56% of the top's cells after the third and after the fourth ECO | bank-r6, top-e4, top-s8 |
