@@ -437,6 +437,73 @@ report_item scan_structure [expr {[llength $chain_faults] == 0}] [join [lrange $
 report_item scan_clocks [expr {[llength $clock_faults] == 0}] "one clock a chain: [join [lrange $clock_faults 0 9] {; }]"
 report_item scan_coverage [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on chains"
 
+# spare cells for the B0 ECOs: about 1% of the level's logic cells, inputs on a tie cell, held from repair,
+# in the compare column of the partition and over the lookup core at the top
+set logic_cells 0
+set spares {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[string match *_spare_* [$inst getName]] && ![string match TIE* [$master getName]]} {
+        lappend spares $inst
+    } else {
+        incr logic_cells
+    }
+}
+set spare_faults {}
+if {$level eq "hlu_bank"} {
+    set area_low [$core xMin]
+    set area_high [$core xMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match *value* [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+            set area_low [expr {max($area_low, [$box xMax])}]
+        } else {
+            set area_high [expr {min($area_high, [$box xMin])}]
+        }
+    }
+    set area_name "compare column"
+} else {
+    set xs [lsort -integer [lmap inst [$block getInsts] {
+        if {![string match u_lookup_core/* [$inst getName]]} continue
+        lindex [$inst getLocation] 0
+    }]]
+    set area_low [lindex $xs [expr {[llength $xs] / 20}]]
+    set area_high [lindex $xs [expr {[llength $xs] * 19 / 20}]]
+    set area_name "lookup core's middle 90%"
+}
+foreach inst $spares {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![$inst isPlaced] || $x < $area_low || $x > $area_high} {
+        lappend spare_faults "$name outside the $area_name"
+    }
+    if {![$inst isDoNotTouch]} {
+        lappend spare_faults "$name not held from repair"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend spare_faults "$name/[[$iterm getMTerm] getName] not tied low"
+        }
+    }
+}
+set spare_share [expr {$logic_cells > 0 ? 100.0 * [llength $spares] / $logic_cells : 0.0}]
+report_item spare_cells [expr {$spare_share >= 0.75}] [format "%d spare cells, %.2f%% of %d logic cells, at least 0.75%%" \
+    [llength $spares] $spare_share $logic_cells]
+report_item spare_placement [expr {[llength $spares] > 0 && [llength $spare_faults] == 0}] \
+    "[llength $spares] in the $area_name [um $area_low] to [um $area_high] um: [join [lrange $spare_faults 0 9] {; }]"
+
 # chain summary for the level above
 if {[info exists ::env(SCAN_SUMMARY)]} {
     set summary [open $::env(SCAN_SUMMARY) w]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] spare_cells.tcl]
 
-# about 1% of the top's own cells, in the lookup core's placement region
+# about 1% of the top's own cells on the final layout, in the lookup core's placement region
 set block [ord::get_db_block]
 set region [$block findRegion lookup_core]
 if {$region eq "NULL"} {
@@ -13,5 +13,6 @@ set box [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$c
 set margin 4.0
 set box [list [expr {[lindex $box 0] + $margin}] [expr {[lindex $box 1] + $margin}] \
   [expr {[lindex $box 2] - $margin}] [expr {[lindex $box 3] - $margin}]]
-set count [expr {int(ceil(0.01 * [hlu_spare_logic_cells $block]))}]
+# placement repair, feed repeaters and the tree raise the count by about 40% after this step
+set count [expr {int(ceil(0.014 * [hlu_spare_logic_cells $block]))}]
 hlu_place_spares $count $box lookup_spare
