@@ -87,7 +87,7 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both,scan_shift",
       "+test=latency"
     ]
   },

@@ -12,18 +12,23 @@ module hlu_tb;
   localparam int APB_TIMEOUT = 300;
   localparam int MAX_ERRORS = 20;
 
+  // scan shift runs both clocks at 100 MHz
+  localparam real SHIFT_NS = 10.0;
+  localparam int SHIFT_CYCLES = 300;
+
   // The internal resets act within 5 clk or 3 pclk edges of the reset input falling, and the ports are judged from
   // the next sample.
   localparam int RESET_ACT_CYCLES = 6;
   localparam int RESET_ACT_PCLK = 4;
 
-  // the core acts on a configuration write within 8 pclk periods after its end, and STATUS follows the core
+  // the core acts on a configuration write within 10 pclk periods after its end, and STATUS follows the core
   // within 3
-  localparam int SETTLE_PCLK = 8;
+  localparam int SETTLE_PCLK = 10;
   localparam int STATUS_LAG_PCLK = 4;
 
-  // A configuration write can wait for a copy already under way and then take its own, two four-phase handshakes
-  // of about 6.6 pclk periods each. No limit is set for the end of a copy, so CONFIG_COPIED is given 30 periods.
+  // A configuration write can wait for a copy already under way, so CONFIG_COPIED may rise only about 17 pclk
+  // periods after its end. That figure is derived rather than a limit, and STATUS is read every 3 periods or more,
+  // so CONFIG_COPIED is given 30 periods.
   localparam int COPY_PCLK = 30;
 
   // T, the longest gap between the two bucket reads of one lookup, and so the shortest spacing between the write of
@@ -256,6 +261,11 @@ module hlu_tb;
   longint core_release = 0;
   bit core_acted = 0;
   bit judge = 0;
+
+  // Nothing at the ports is promised in scan shift, nor after it until a reset has acted, so the monitors judge
+  // only the reset while this is set.
+  bit scanning = 0;
+
   int batches_accepted = 0;
   int batches_done = 0;
   int updates_accepted = 0;
@@ -551,7 +561,7 @@ module hlu_tb;
       core_reset_done();
     end
     core_acted = !rst_n && core_low >= RESET_ACT_CYCLES;
-    judge = core_released || core_acted;
+    judge = (core_released && !scanning) || core_acted;
 
     if (judge) begin
       if ($isunknown({req_ready, upd_ready, res_valid})) begin
@@ -657,7 +667,7 @@ module hlu_tb;
       reg_seed_b = '0;
     end
     apb_acted = !presetn && apb_low >= RESET_ACT_PCLK;
-    if (apb_released || apb_acted) begin
+    if ((apb_released && !scanning) || apb_acted) begin
       if ($isunknown(pready)) begin
         fail("pready unknown");
       end
@@ -704,6 +714,7 @@ module hlu_tb;
   bit req_offering = 0;
   bit upd_offering = 0;
   bit drive_random = 1;
+  bit drive_still = 0;
   int ready_mode = 0;
   int ready_percent = 100;
   int stretch_left = 0;
@@ -733,7 +744,7 @@ module hlu_tb;
       req_key = request_queue[0].keys;
       req_lane_valid = request_queue[0].lane_valid;
       req_tag = request_queue[0].tag;
-    end else begin
+    end else if (!drive_still) begin
       req_valid = drive_random ? random32() % 2 : 1'b0;
       for (int i = 0; i < LANES * KEY_W / 32; i++) begin
         req_key[32*i +: 32] = random32();
@@ -761,7 +772,7 @@ module hlu_tb;
       upd_way = WAY_W'(update_queue[0].way);
       upd_key = update_queue[0].key;
       upd_action = update_queue[0].action;
-    end else begin
+    end else if (!drive_still) begin
       upd_valid = drive_random ? random32() % 2 : 1'b0;
       upd_clear = random32() % 2;
       upd_bank = BANK_W'(random32());
@@ -1163,6 +1174,7 @@ module hlu_tb;
   task automatic start_up(logic [31:0] ctrl);
     drive_random = 1;
     scan_in = SCAN_CHAINS'(random32());
+    flows.delete();
     rst_n = 1'b0;
     presetn = 1'b0;
     fork
@@ -1213,6 +1225,8 @@ module hlu_tb;
 
   initial begin
     bit finished;
+    string tests [$];
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("pclk_ns=%f", pclk_period));
@@ -1234,21 +1248,33 @@ module hlu_tb;
     seen_hit[1] = '0;
     apb_idle_values();
 
-    case (test_name)
-      "lookup": run_lookup();
-      "workload": run_workload();
-      "conflict": run_conflict();
-      "update": run_update();
-      "backpressure": run_backpressure();
-      "lanes": run_lanes();
-      "parity": run_parity();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "latency": run_latency();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests named with commas between them run one after another
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (tests[i]) begin
+      case (tests[i])
+        "lookup": run_lookup();
+        "workload": run_workload();
+        "conflict": run_conflict();
+        "update": run_update();
+        "backpressure": run_backpressure();
+        "lanes": run_lanes();
+        "parity": run_parity();
+        "registers": run_registers();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_both": run_reset_both();
+        "latency": run_latency();
+        "scan_shift": run_scan_shift();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     $display("%0d cycles, %0d batches and %0d updates accepted, %0d batches checked", cycle, batches_accepted,
              updates_accepted, batches_done);

@@ -1944,3 +1944,88 @@
       check_counters("after both resets");
     end
   endtask
+
+  // scan shift entered with a result held, with the inputs still and then toggling, and left through both resets
+  task automatic run_scan_shift();
+    key_t keys [LANES];
+    real functional_ns;
+    start_up(LOOKUP_EN | UPDATE_EN);
+    functional_ns = clk_period;
+    for (int phase = 0; phase < 2; phase++) begin
+      // one batch presented and held
+      install_random(8);
+      for (int lane = 0; lane < LANES; lane++) begin
+        keys[lane] = (lane % 2 == 0) ? flow_key() : random_key();
+      end
+      ready_mode = READY_HOLD;
+      send(batch_of(keys));
+      while (!res_valid) begin
+        @(negedge clk);
+      end
+      clk_cycles(4);
+
+      // shift
+      scanning = 1;
+      drive_still = phase == 0;
+      drive_random = phase == 1;
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      clk_period = SHIFT_NS;
+      fork
+        repeat (SHIFT_CYCLES) begin
+          @(negedge clk);
+          if (phase == 1) begin
+            scan_in = SCAN_CHAINS'(random32());
+          end
+        end
+        repeat (SHIFT_CYCLES) begin
+          @(negedge pclk);
+          if (phase == 1) begin
+            psel = random32() % 2;
+            penable = random32() % 2;
+            pwrite = random32() % 2;
+            paddr = 8'(random32());
+            pwdata = random32();
+          end
+        end
+      join
+      @(negedge pclk);
+      apb_idle_values();
+
+      // The resets follow the return to the functional clocks, because their minimum length assumes clk at its
+      // functional rate.
+      scan_en = 1'b0;
+      scan_mode = 1'b0;
+      clk_period = functional_ns;
+      clk_cycles(2);
+      fork
+        begin
+          #(real'(below(5000)) / 1000.0);
+          core_reset_pulse(RESET_NS);
+          scanning = 0;
+        end
+        begin
+          #(real'(below(5000)) / 1000.0);
+          apb_reset_pulse(RESET_NS);
+        end
+      join
+      drive_random = 0;
+      drive_still = 0;
+      forget_flows();
+      pclk_cycles(2);
+      check_copy("return from scan shift");
+      apb_expect(ADDR_CTRL, 0, "CTRL after a return from scan shift");
+      expect_counter(ADDR_HIT, 0, "HIT_COUNT after a return from scan shift");
+      configure(LOOKUP_EN | UPDATE_EN, HASH_W'(random32()), HASH_W'(random32()));
+      wait_until_ready();
+
+      // lookups against the model
+      ready_mode = READY_RANDOM;
+      ready_percent = 85;
+      install_random(16);
+      clear_counters();
+      traffic(40, 90, 4);
+      wait_drained();
+      check_counters($sformatf("after a return from scan shift, phase %0d", phase));
+    end
+  endtask
