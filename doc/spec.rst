@@ -1355,7 +1355,9 @@ Verification
 
 An untimed SystemVerilog reference model (``tb/hlu_ref_model.sv``) is written from this
 specification and serves as the testbench's scoreboard. The self-checking testbench is
-also written from the specification, in twelve runs, and all 12 pass on the RTL.
+also written from the specification, in twelve runs, and all 12 pass on the RTL. The run
+of the top's reset of both domains goes on into scan shift, entered with a result held
+against ``res_ready`` and left through both resets, and then checks lookups again.
 
 Three Murphi models are run by ``make model`` outside CI, at the smallest size at which
 requests collide, and *Lookup core models* gives their sizes, results and what they

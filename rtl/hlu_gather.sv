@@ -102,6 +102,7 @@ module hlu_gather
   hlu_reset_seen u_reset_seen (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .seen(reset_seen)
   );
 

@@ -84,6 +84,7 @@ module hlu_result_fifo
   hlu_reset_seen u_reset_seen (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .seen(reset_seen)
   );
 

@@ -216,6 +216,7 @@ module hlu_result_path
   hlu_reset_seen u_reset_seen (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .seen(reset_seen)
   );
 
