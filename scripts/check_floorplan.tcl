@@ -498,11 +498,29 @@ foreach inst $spares {
         }
     }
 }
+set room_area 0.0
+set room_taken 0.0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set room_area [expr {$room_area + double([$box getDX]) * [$box getDY]}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [lsearch -exact $spares $inst] >= 0} continue
+        set cell [$inst getBBox]
+        set width [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+        set height [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+        if {$width > 0 && $height > 0} {
+            set room_taken [expr {$room_taken + double($width) * $height}]
+        }
+    }
+}
 set spare_share [expr {$logic_cells > 0 ? 100.0 * [llength $spares] / $logic_cells : 0.0}]
 report_item spare_cells [expr {$spare_share >= 0.75}] [format "%d spare cells, %.2f%% of %d logic cells, at least 0.75%%" \
     [llength $spares] $spare_share $logic_cells]
 report_item spare_placement [expr {[llength $spares] > 0 && [llength $spare_faults] == 0}] \
     "[llength $spares] in the $area_name [um $area_low] to [um $area_high] um: [join [lrange $spare_faults 0 9] {; }]"
+puts [format "spare room: %.1f um2 beside the spares, %.1f%% of it taken by other logic cells" \
+    [expr {$room_area / $dbu / $dbu}] [expr {$room_area > 0 ? 100.0 * $room_taken / $room_area : 0.0}]]
 
 # chain summary for the level above
 if {[info exists ::env(SCAN_SUMMARY)]} {
