@@ -83,6 +83,8 @@ proc hlu_place_spares {count box prefix} {
   set pitch_y [expr {($y_high - $y_low) / $lines}]
 
   set placed 0
+  set created {}
+  set tie_nets {}
   for {set cluster 0} {$cluster < $clusters} {incr cluster} {
     set column [expr {$cluster % $columns}]
     set line [expr {$cluster / $columns}]
@@ -122,12 +124,12 @@ proc hlu_place_spares {count box prefix} {
           $iterm connect $net
         }
       }
-      $inst setDoNotTouch 1
+      lappend created $inst
       if {$inst ne $tie} {
         incr placed
       }
     }
-    $net setDoNotTouch 1
+    lappend tie_nets $net
 
     # room of a row above and below and two microns either side
     set margin [ord::microns_to_dbu 2.0]
@@ -135,7 +137,15 @@ proc hlu_place_spares {count box prefix} {
       [expr {max([$core yMin], $y - $row_height)}] [expr {min([$core xMax], $x + $margin)}] \
       [expr {min([$core yMax], $y + 2 * $row_height)}]]
   }
+
+  # supplies first, since global_connect skips a cell that is held
   global_connect
+  foreach inst $created {
+    $inst setDoNotTouch 1
+  }
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
   utl::report [format "spares: %s %d cells in %d clusters over %.1f x %.1f um" $prefix $placed $clusters \
     [ord::dbu_to_microns [expr {$x_high - $x_low}]] [ord::dbu_to_microns [expr {$y_high - $y_low}]]]
 }
