@@ -12,7 +12,7 @@ JOBS ?= 4
 	top-floorplan-check-bad ci-bank-early ci-top-early model signoff clean
 .PHONY: bank-clock bank-view-limits signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 floorplan-bank floorplan-top vt-share vt-share-bank \
 	vt-share-top vt-share-bad flat-timing port-skew flat-timing-bad port-skew-bad flat-timing-placed reset-x reset-x-bad \
-	formal-pair formal-pair-bad exception-proof exception-proof-bad top-eco-pins
+	formal-pair formal-pair-bad exception-proof exception-proof-bad top-eco-pins floorplan-spares-bad
 
 all: bench
 
@@ -151,14 +151,17 @@ bank-clock:
 bank-view-limits:
 	tclsh flow/scripts/views_limits.tcl $(BUILD)/hlu_bank/views hlu_bank 320
 
-# sign-off of both levels: every stage whose inputs changed is rebuilt (all of them in a clean checkout),
-# then both configurations and the project's own scripts run
-SIGNOFF_BANK_BUILD := bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-clock bank-view-limits
+# sign-off of A0 and B0 at both levels: every stage whose inputs changed is rebuilt (all of them in a clean
+# checkout), then the four configurations and the project's own scripts run
+SIGNOFF_BANK_BUILD := bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-clock bank-view-limits \
+	bank-handoff
 SIGNOFF_TOP_BUILD := top-synth top-floorplan top-place top-cts top-route top-eco top-eco2 top-eco3 top-eco4 top-final
-# the B0 builds and configurations are not part of this sign-off yet
-SIGNOFF_ECO_BUILD :=
-SIGNOFF_STEPS := bank:signoff-bank top:signoff-top \
-	bank:floorplan-bank top:floorplan-top bank:scan-flush-bank top:scan-flush-top bank:vt-share-bank top:vt-share-top \
+# B0 of each level is its ECO script on the routed A0 database, with the patch from eco/b0 applied to a copy of
+# the RTL. Neither build target exists yet, so make signoff records them as missing or not run, and the B0
+# sign-off steps as not run.
+SIGNOFF_ECO_BUILD := bank-b0 top-b0
+SIGNOFF_STEPS := bank:signoff-bank top:signoff-top eco:signoff-bank-b0 eco:signoff-top-b0 \
+	bank:floorplan-bank top:floorplan-top bank:floorplan-spares-bad bank:scan-flush-bank top:scan-flush-top bank:vt-share-bank top:vt-share-top \
 	top:flat-timing top:exception-proof rtl:reset-x \
 	rtl:reset-x-bad bank:vt-share-bad top:flat-timing-bad top:port-skew-bad top:exception-proof-bad
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -212,6 +215,17 @@ floorplan-bank:
 	mkdir -p $(SCRIPTS_OUT)
 	LEVEL=hlu_bank ODB=$(FINAL_BANK_DB) CONFIG=flow/hlu_bank/config.mk KEEPOUT_UM=1.0 \
 		SCAN_SUMMARY=$(SCRIPTS_OUT)/hlu_bank.scan openroad -no_init -threads 2 -exit scripts/check_floorplan.tcl
+
+# the same check on a copy of the partition with two thirds of its spare cells removed and one input opened
+floorplan-spares-bad:
+	mkdir -p $(SCRIPTS_OUT)/spares_bad
+	ODB=$(FINAL_BANK_DB) OUT=$(SCRIPTS_OUT)/spares_bad/hlu_bank.odb openroad -no_init -threads 1 -exit \
+		tests/cases/spares_cut.tcl
+	LEVEL=hlu_bank ODB=$(SCRIPTS_OUT)/spares_bad/hlu_bank.odb CONFIG=flow/hlu_bank/config.mk KEEPOUT_UM=1.0 \
+		openroad -no_init -threads 2 -exit scripts/check_floorplan.tcl > $(SCRIPTS_OUT)/spares_bad/run.log 2>&1; \
+		test $$? -ne 0
+	grep '^FAIL spare_cells' $(SCRIPTS_OUT)/spares_bad/run.log
+	grep '^FAIL spare_placement' $(SCRIPTS_OUT)/spares_bad/run.log | grep -q 'not tied low'
 
 floorplan-top: floorplan-bank
 	LEVEL=hlu ODB=$(FINAL_TOP_DB) CONFIG=flow/hlu/config.mk KEEPOUT_UM=1.0 \

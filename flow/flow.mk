@@ -23,6 +23,7 @@ BANK_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-abstract bank-image \
+	bank-handoff \
 	bank-image-routed bank-ci-place
 
 # each stage runs afresh from the saved database of the one before
@@ -85,6 +86,23 @@ bank-views:
 	mv $(BANK_VIEWS_NEW)/* $(BANK_VIEWS)/
 	echo 6_final > $(BANK_VIEWS)/source
 	rmdir $(BANK_VIEWS_NEW)
+
+# constraints of each sign-off mode, evaluated on the final database and its parasitics into plain SDC, for
+# a user of the partition outside this top
+BANK_HANDOFF := $(BANK_WORK)/handoff
+
+bank-handoff:
+	rm -rf $(BANK_HANDOFF).new
+	mkdir -p $(BANK_HANDOFF).new
+	for mode in func shift; do \
+		$(BANK_ORFS) run RUN_SCRIPT=$(HLU_ROOT)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+			CORNERS='slow fast typical' HLU_HANDOFF_ODB=$(BANK_RESULTS)/6_final.odb \
+			HLU_HANDOFF_SPEF=$(BANK_RESULTS)/6_final.spef HLU_HANDOFF_MODE=$$mode \
+			HLU_HANDOFF_SDC=$(HLU_ROOT)/flow/sdc/hlu_bank.$$mode.sdc \
+			HLU_HANDOFF_OUT=$(BANK_HANDOFF).new/hlu_bank.$$mode.sdc || exit 1; \
+	done
+	rm -rf $(BANK_HANDOFF)
+	mv $(BANK_HANDOFF).new $(BANK_HANDOFF)
 
 # placed views for the top, one session a corner and without the driving cells, where no routed views exist;
 # routed views stay whatever the dates, since in a working build a rebuilt placement had replaced the signed-off

@@ -145,18 +145,26 @@ do-top-final: top-eco4
 	$(TOP_ORFS) do-gds
 	$(TOP_STAGES) record hlu final
 
-# hand-off views of the routed top, one session a corner, from the final database and its parasitics, with
-# the constraints less their driving cells; written and checked aside, then moved in together with the
-# netlist, parasitics and constraints
+# hand-off of the routed top: the constraints of each sign-off mode, evaluated on the final database and its
+# parasitics into plain SDC, and views one session a corner, characterised under the functional file less its
+# driving cells; written and checked aside, then moved in together with the netlist and parasitics
 TOP_HANDOFF := $(TOP_WORK)/handoff
+TOP_HANDOFF_MODES := func shift
 
 do-top-handoff: top-final
 	$(TOP_STAGES) forget hlu handoff
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
-	ln -sf 6_final.odb $(TOP_RESULTS)/6_views.odb
-	ln -sf 6_final.spef $(TOP_RESULTS)/6_views.spef
 	rm -rf $(TOP_HANDOFF).new
 	mkdir -p $(TOP_HANDOFF).new
+	for mode in $(TOP_HANDOFF_MODES); do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+			CORNERS='slow fast typical' HLU_HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+			HLU_HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef HLU_HANDOFF_MODE=$$mode \
+			HLU_HANDOFF_SDC=$(TOP_ROOT)/flow/sdc/hlu.$$mode.sdc HLU_HANDOFF_OUT=$(TOP_HANDOFF).new/hlu.$$mode.sdc \
+			|| exit 1; \
+	done
+	grep -v '^set_driving_cell' $(TOP_HANDOFF).new/hlu.func.sdc > $(TOP_RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(TOP_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(TOP_RESULTS)/6_views.spef
 	for corner in slow fast typical; do \
 		$(TOP_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
 		mv $(TOP_RESULTS)/hlu_$$corner.lib $(TOP_HANDOFF).new/ || exit 1; \
@@ -164,7 +172,7 @@ do-top-handoff: top-final
 	mv $(TOP_RESULTS)/hlu.lef $(TOP_HANDOFF).new/
 	HLU_VIEWS_NEW=$(TOP_HANDOFF).new $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views_check.tcl \
 		RUN_LOG_NAME_STEM=views_check
-	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF).new/
+	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF).new/
 	rm -rf $(TOP_HANDOFF)
 	mv $(TOP_HANDOFF).new $(TOP_HANDOFF)
 	$(TOP_STAGES) record hlu handoff

@@ -69,6 +69,13 @@ for step in "$@"; do
     fi
 done
 
+# a run whose steps leave out the sign-off of a level or a stepping can't end signed off
+for target in signoff-bank signoff-top signoff-bank-b0 signoff-top-b0; do
+    if ! printf '%s\n' "${@#*:}" | grep -qx -- "$target"; then
+        record "$target" MISSING "not among the steps of this run"
+    fi
+done
+
 {
     echo "make signoff, finished $(date -u '+%Y-%m-%d %H:%M') UTC, commit $(git rev-parse --short HEAD 2>/dev/null)"
     echo

@@ -66,7 +66,7 @@ case $level in
         iterations=${ROUTE_ITERATIONS:-$(sed -n 's/^TOP_ROUTE_ITERATIONS ?= *//p' flow/top.mk)}
         inputs=(
             "rtl/*.sv flow/hlu/config.mk flow/sdc/hlu.*.sdc flow/top.mk $views/*"
-            "$floorplan" "$place" "$cts" "$grt" "" "$eco" "$eco2" "$eco3" "" "$final" "$scripts/views_check.tcl")
+            "$floorplan" "$place" "$cts" "$grt" "" "$eco" "$eco2" "$eco3" "" "$final" "$scripts/views_check.tcl $scripts/handoff_sdc.tcl")
         settings=("" "" "" "" "" "route iterations $iterations" "" "" "" "" "" "")
         ;;
     *)
