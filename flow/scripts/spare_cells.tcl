@@ -1,7 +1,7 @@
 # spare cells for the B0 ECOs, in clusters of ten with their inputs on one tie cell per cluster
-# each cluster is fixed in its row and stands in a hard blockage three rows high that keeps the global
-# placer out of the room beside it; the blockage is made soft before legalisation, so that later repair
-# may still use the room where it must
+# a fixed cluster stands in a hard blockage three rows high that keeps the global placer out of the room
+# beside it; the blockage is made soft before legalisation, so that later repair may still use the room
+# where it must
 
 proc hlu_spare_logic_cells {block} {
   set count 0
@@ -53,12 +53,12 @@ proc hlu_spare_free_x {block row x width site_width} {
 }
 
 # count: cells to place; box: {x_low y_low x_high y_high} in um; prefix names the cells and nets
-proc hlu_place_spares {count box prefix} {
+proc hlu_place_spares {count box prefix {fixed 1}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   if {[$block findInst ${prefix}_0_tie] ne "NULL"} {
     utl::report "spares: $prefix already placed"
-    return
+    return {}
   }
 
   set flavor L
@@ -113,7 +113,7 @@ proc hlu_place_spares {count box prefix} {
     foreach inst $cells {
       $inst setOrient $orient
       $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
+      $inst setPlacementStatus [expr {$fixed ? "FIRM" : "PLACED"}]
       set x [expr {$x + [[$inst getMaster] getWidth]}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -132,10 +132,12 @@ proc hlu_place_spares {count box prefix} {
     lappend tie_nets $net
 
     # room of a row above and below and two microns either side
-    set margin [ord::microns_to_dbu 2.0]
-    set blockage [odb::dbBlockage_create $block [expr {max([$core xMin], $start - $margin)}] \
-      [expr {max([$core yMin], $y - $row_height)}] [expr {min([$core xMax], $x + $margin)}] \
-      [expr {min([$core yMax], $y + 2 * $row_height)}]]
+    if {$fixed} {
+      set margin [ord::microns_to_dbu 2.0]
+      odb::dbBlockage_create $block [expr {max([$core xMin], $start - $margin)}] \
+        [expr {max([$core yMin], $y - $row_height)}] [expr {min([$core xMax], $x + $margin)}] \
+        [expr {min([$core yMax], $y + 2 * $row_height)}]
+    }
   }
 
   # supplies first, since global_connect skips a cell that is held
@@ -148,6 +150,7 @@ proc hlu_place_spares {count box prefix} {
   }
   utl::report [format "spares: %s %d cells in %d clusters over %.1f x %.1f um" $prefix $placed $clusters \
     [ord::dbu_to_microns [expr {$x_high - $x_low}]] [ord::dbu_to_microns [expr {$y_high - $y_low}]]]
+  return $created
 }
 
 proc hlu_soften_spare_blockages {} {

@@ -15,4 +15,9 @@ set box [list [expr {[lindex $box 0] + $margin}] [expr {[lindex $box 1] + $margi
   [expr {[lindex $box 2] - $margin}] [expr {[lindex $box 3] - $margin}]]
 # placement repair, feed repeaters and the tree raise the count by about 40% after this step
 set count [expr {int(ceil(0.014 * [hlu_spare_logic_cells $block]))}]
-hlu_place_spares $count $box lookup_spare
+# the clusters start on a grid and move with the region's cells, since the global placer diverged (GPL-0304)
+# with fixed cells and blockages inside a region
+set group [$block findGroup lookup_core]
+foreach inst [hlu_place_spares $count $box lookup_spare 0] {
+  $group addInst $inst
+}
