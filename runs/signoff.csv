@@ -1,10 +1,10 @@
 name,figure,value
 hlu,batch_cycles_over_target,-0.67
 hlu,bench_banks,8
-hlu,bench_batch_cycles,2.33
+hlu,bench_batch_cycles,2.28
 hlu,bench_latency_cycles,9
-hlu,bench_workload_from_ns,1132.8
-hlu,bench_workload_to_ns,5807.6
+hlu,bench_workload_from_ns,1172.8
+hlu,bench_workload_to_ns,5741.6
 hlu,cell_area_um2,15345.9
 hlu,core_area_um2,297184
 hlu,die_area_um2,299912
@@ -19,10 +19,10 @@ hlu,synth_cells,57791
 hlu,timed_endpoints,85577
 hlu,wire_length_um,2.67649e+06
 hlu_bank,bench_banks,8
-hlu_bank,bench_batch_cycles,2.33
+hlu_bank,bench_batch_cycles,2.28
 hlu_bank,bench_latency_cycles,9
-hlu_bank,bench_workload_from_ns,1132.8
-hlu_bank,bench_workload_to_ns,5807.6
+hlu_bank,bench_workload_from_ns,1172.8
+hlu_bank,bench_workload_to_ns,5741.6
 hlu_bank,cell_area_um2,2291.04
 hlu_bank,core_area_um2,19230.7
 hlu_bank,die_area_um2,19887.5
