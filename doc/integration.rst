@@ -96,8 +96,11 @@ Views
 
 The A0 and B0 steppings are both delivered, each for ``hlu`` and ``hlu_bank``, as GDS, LEF,
 Liberty for each sign-off corner, the netlist, SPEF and the SDC of each mode
-(``func`` and ``shift``). The SRAM macro has only a typical model, so figures that rest
-on it are estimates.
+(``func`` and ``shift``). Each SDC holds the sign-off constraints of its mode, written out
+as plain SDC on the final database, with ``scan_en`` and ``scan_mode`` held at 0 in ``func``
+and at 1 in ``shift``, and without the bounds that only the implementation flow uses. The
+Liberty views are characterised under the ``func`` file. The SRAM macro has only a typical
+model, so figures that rest on it are estimates.
 
 Slow path
 =========

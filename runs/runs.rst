@@ -478,3 +478,23 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 54,426 after the first pass; not ended
      - not read
+   * - `top-r5 <top-r5.rst>`_
+     - hlu
+     - partition rebuilt (bank-r9's figures, SIGNOFF PASS); top synthesis to the global-route
+       stage's repair; lost with the machine during the repair's full route
+     - +46.65 placed (flow); -135.33 on global-route parasitics before repair
+     - not read
+     - -48.61 before repair
+     - 0
+     - not run
+     - not read
+   * - `bank-r10 <bank-r10.rst>`_
+     - hlu_bank
+     - rebuilt from synthesis with the SRAM checks derated (55 ps) and 160 spare cells, GDS,
+       views, full sign-off (bank-s2): slack fails on one response output
+     - -7.49
+     - -7.49
+     - +2.37
+     - 0
+     - 0, sign-off DRC clean
+     - 2,314

@@ -98,3 +98,10 @@ The partitions now stand within 16.4 ps of the band's mean at both corners, agai
 where flat port skew allows 50 ps less the partition's own spread of its registers (15.3 ps
 before and 26.7 ps after their mean at SS, from the latency beside the views). The fix is in the flow from this commit on; the run's
 own global-route stage had passed the trunk's balance before it was found, and goes on without it.
+
+End
+===
+
+The machine was replaced again while the repair session ran its full route (after 11:05 UTC),
+and every result of the run went with it. No figure after the repair's "before" line above was
+read. Run top-r6 rebuilds the top from the flow that followed.
