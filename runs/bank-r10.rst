@@ -125,3 +125,16 @@ wire length                        250,008 um            251,150 um
 
 The step is in the flow from commit 79047c4. The spares and the room beside them read as in
 bank-r10 (160 cells, 0.81% of 19,719; 107.1 um2, 4.5% taken).
+
+With the bench's figures renewed, ``signoff run signoff/hlu_bank.toml -j 4 --record`` on the
+same layout at commit 79047c4 (bank-s4) passed and recorded its figures in
+``runs/signoff.csv``::
+
+    setup_slack_ns=0.009468 hold_slack_ns=0.007199 synth_cells=15315 cell_area_um2=2318.8
+    SIGNOFF PASS hlu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+IR drop read 0.358%, clock skew 40.8 ps, port skew 29.1 ps and clock slew 18.6 ps. On the same
+layout ``make floorplan-bank``, ``make floorplan-spares-bad``, ``make vt-share-bank`` (0.00%
+SLVT) and ``make scan-flush-bank`` (1 chain of 1,209 flops, 0 failed, 3,232 shift cycles)
+passed, and ``make bank-handoff`` wrote ``hlu_bank.func.sdc`` and ``hlu_bank.shift.sdc`` (3,692
+lines each, ``scan_en`` held at 0 and at 1, the SRAM's check derates included).

@@ -498,3 +498,13 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0, sign-off DRC clean
      - 2,314
+   * - `bank-r11 <bank-r10.rst>`_
+     - hlu_bank
+     - response outputs sized at global route; route to views, full sign-off (bank-s3, bank-s4):
+       SIGNOFF PASS
+     - +9.47
+     - 0
+     - +7.20
+     - 0
+     - 0, sign-off DRC clean
+     - 2,319

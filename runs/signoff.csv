@@ -23,15 +23,15 @@ hlu_bank,bench_batch_cycles,2.28
 hlu_bank,bench_latency_cycles,9
 hlu_bank,bench_workload_from_ns,1172.8
 hlu_bank,bench_workload_to_ns,5741.6
-hlu_bank,cell_area_um2,2291.04
+hlu_bank,cell_area_um2,2318.82
 hlu_bank,core_area_um2,19230.7
 hlu_bank,die_area_um2,19887.5
 hlu_bank,excepted_endpoints,0
 hlu_bank,exceptions,2
-hlu_bank,hold_slack_ns,0.005389
+hlu_bank,hold_slack_ns,0.007199
 hlu_bank,period_ns,1
-hlu_bank,power_mw,34.9673
-hlu_bank,setup_slack_ns,0.000233
+hlu_bank,power_mw,34.8164
+hlu_bank,setup_slack_ns,0.009468
 hlu_bank,synth_cells,15315
 hlu_bank,timed_endpoints,6548
-hlu_bank,wire_length_um,248535
+hlu_bank,wire_length_um,251145
