@@ -76,5 +76,5 @@ proc hlu_restore_clock_guides {} {
     incr nets
   }
   utl::report "clock guides: $restored guide boxes restored on $nets clock nets; [llength $moved] nets whose pins\
- moved out of their guides keep the new route[expr {[llength $moved] ? ": [lrange $moved 0 9]" : ""}]"
+ moved out of their guides keep the new route[expr {[llength $moved] ? ": [join [lrange $moved 0 9] { }]" : ""}]"
 }
