@@ -1336,7 +1336,10 @@ A0 keeps these reserves for B0:
   stays near 70 cells. Flat synthesis would otherwise merge the table-ID compare into
   the 112-input AND tree and leave 256 XNOR outputs to force.
 - Spare cells of about 1% of the cells are placed in the lookup core and in each
-  compare column, with room for placement beside them.
+  compare column, in clusters of ten gates whose inputs are tied low. In the compare
+  column each cluster is fixed, and the rows beside it are kept from the global placer.
+  In the lookup core the clusters are placed with the region's cells, and only the
+  region's density leaves room beside them.
 
 B0's priority rule lengthens T, so T is derived for both arbitrations and the larger
 value is specified for both steppings.

@@ -97,9 +97,10 @@ The global-route stage now looks at each response output after its repair: a cel
 with less than 20 ps of slack is tried at three larger drives of its family (``INVx2`` to
 ``INVx4``, ``BUFx4f`` to ``BUFx8``, ``SDFHx2`` to ``SDFHx4``) and kept at the one that gives the
 most slack, and the stage then legalises, routes the touched nets again and writes its guides
-anew. The first try of the step read the slack in ns where the flow's unit is ps and sized
-nothing; with that mended, the flow's route step (``do-route``, four threads, in a second clone
-at commit b35a0eb with the step added) ran again from the unchanged tree database, and ``make
+anew. The partition was built again from synthesis (``make bank-synth`` to ``make bank-cts``,
+four threads) in a second clone at commit b35a0eb with the step added. The first try of the
+step read the slack in ns where the flow's unit is ps and sized nothing; with that mended, the
+flow's route step (``do-route``) ran again from that clone's tree database, and ``make
 bank-final`` to ``make bank-view-limits`` followed::
 
     outputs: 29 response paths under 20 ps, 77 cells resized

@@ -508,3 +508,14 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0, sign-off DRC clean
      - 2,319
+   * - `top-r6 <top-r6.rst>`_
+     - hlu
+     - rebuilt with spares (810) and derated SRAM checks on bank-r10's views; global-route stage
+       without overflow, trunk within 19.6 ps; detailed route started
+     - +49.06 placed (flow); -133.6 on global-route parasitics after the stage's repairs (21
+       endpoints)
+     - -1,477.5 (global route)
+     - -7.5 (global route)
+     - 0
+     - not ended
+     - not read
