@@ -28,13 +28,13 @@ them, whose records are in `runs/`. Setup and hold figures at SS and FF that tak
 from the SRAM macros, as every figure for a whole level does, are estimates, because the SRAM
 model (`fakeram_256x128`) has a typical view only.
 
-The design is not signed off. The partition passes its full sign-off at this commit; the top
-has been rebuilt at this commit only as far as its global route, and B0 has not been built at
+The design is not signed off. The partition passes its full sign-off on the flow of this
+commit; the top has been rebuilt on it only as far as its global route, and B0 has not been built at
 either level.
 
 The RTL's logic is frozen at commit 53c3ec6. Since then only simulation checks have changed:
 the assertions in the result path now wait for a reset after scan shift (commit 6e415e6). They
-are not synthesized, and the top's synthesis at this commit gave the same 57,799 cells,
+are not synthesized, and the top's synthesis at commit b35a0eb gave the same 57,799 cells,
 partitions included, as before.
 
 The partition `hlu_bank` was rebuilt from synthesis with the SRAM's setup and hold checks
@@ -104,7 +104,8 @@ it is routed.
   any of the four is missing.
 - Each stage of both levels is reused only while the content of its inputs is unchanged.
 - Scan: 23 chains of at most 1,209 flops, flushed by the project's own shift simulation on the
-  final databases of both levels up to top-e5 (23 chains, none failed, 3,232 shift cycles).
+  final databases of both levels up to top-e5 (23 chains, none failed, 3,232 shift cycles), and
+  on the partition of bank-r11 (its one chain of 1,209 flops).
 - The B0 trials of both ECOs (DR-10, R2-1).
 
 ### Open
@@ -115,9 +116,10 @@ it is routed.
   a routed database. `signoff/pending` lists it as `hlu_layout`; the `hlu:electrical` row, from
   the lost layouts of top-e5 and top-e6, stays until a top layout is signed off against the
   limited views.
-- The top's repair at global route leaves the update buffer's clock-gate enable
-  (`u_lookup_core/u_update/u_buffer_icg/u_icg/ENA`) at about -110 ps at SS, as in top-r5 and
-  make-signoff-2; on earlier layouts the ECO stages closed it.
+- The top's worst setup path is the enable of the update buffer's clock gate
+  (`u_lookup_core/u_update/u_buffer_icg/u_icg/ENA`): -61.6 ps after top-r6's tree stage and
+  -133.6 ps at the end of its global-route stage, whose repairs did not reach it (-55.4 ps after
+  top-r5's tree). On earlier layouts the ECO stages closed it.
 - B0 is neither built nor signed off at either level, so `make signoff` cannot pass. For the
   partition (ECO 2, the table-ID wildcard) there is the RTL patch
   `eco/b0/eco2_table_wildcard.patch` and its trial synthesis, which adds 56 cells (run
