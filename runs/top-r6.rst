@@ -81,7 +81,24 @@ The touch-up session repaired once more on the global-route parasitics::
 
 The worst setup path is the one that the tree stage's repair left at -61.6 ps: the enable of the
 update buffer's clock gate. It read -104.4 ps at the start of this session and -133.6 ps at the
-end of its setup repair, which did not reach it; on earlier layouts the ECO stages closed it. The last session routes every net again while the clock nets keep their guides::
+end of its setup repair, which did not reach it; on earlier layouts the ECO stages closed it. A session on the stage's database (global-route parasitics, SS) shows why. The path starts
+at the port ``upd_valid``, whose budget (500 ps) counts from the band's mean clock arrival,
+here the clock pin of ``u_update/wr_key[103]`` at 835.1 ps, and reaches the gate's enable
+through the input buffer, two ``BUFx16f`` wire repeaters (39.9 and 97.2 ps), a NAND, an
+inverter and the gate's OR, 240.7 ps in all. The gate itself is clocked at 574.5 ps, 261 ps
+before the mean, because the registers behind it sit two buffer levels and 152 ps below its
+output, so the check (setup 39.5 ps, uncertainty 30 ps) leaves the port 169.9 ps for a path
+that needs 240.7::
+
+    1335.1 v input external delay (reference u_update/wr_key[103]$_DFF_P_/CLK at 835.1)
+    1575.8 v u_lookup_core/u_update/u_buffer_icg/u_icg/ENA
+    1574.5 ^ u_lookup_core/u_update/u_buffer_icg/u_icg/CLK
+    1505.0   data required time
+
+Repair of the data path cannot close the 70.8 ps; the gate's clock must come later, with fewer
+buffers below it and more above it, as the first ECO stage did for the lane fronts.
+
+The last session routes every net again while the clock nets keep their guides::
 
     clock guides: 2837 clock nets kept, 0 without guides left to the route
 

@@ -119,7 +119,10 @@ it is routed.
 - The top's worst setup path is the enable of the update buffer's clock gate
   (`u_lookup_core/u_update/u_buffer_icg/u_icg/ENA`): -61.6 ps after top-r6's tree stage and
   -133.6 ps at the end of its global-route stage, whose repairs did not reach it (-55.4 ps after
-  top-r5's tree). On earlier layouts the ECO stages closed it.
+  top-r5's tree). On earlier layouts the ECO stages closed it. The enable comes from the port
+  `upd_valid`, whose budget counts from the band's mean clock arrival (835 ps at SS), through 241
+  ps of buffers, long wire and logic, while the gate is clocked 261 ps before that mean, so
+  repair of the data path cannot close it; the gate's clock must come later (run top-r6).
 - B0 is neither built nor signed off at either level, so `make signoff` cannot pass. For the
   partition (ECO 2, the table-ID wildcard) there is the RTL patch
   `eco/b0/eco2_table_wildcard.patch` and its trial synthesis, which adds 56 cells (run
