@@ -512,10 +512,10 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - hlu
      - rebuilt with spares (810) and derated SRAM checks on bank-r10's views; global-route stage
        without overflow, trunk within 19.6 ps; detailed route started
-     - +49.06 placed (flow); -133.6 on global-route parasitics after the stage's repairs (21
+     - +49.06 placed (flow); -127.3 on global-route parasitics at the stage's end (31
        endpoints)
-     - -1,477.5 (global route)
-     - -7.5 (global route)
+     - -846.4 (global route)
+     - -16.3 at SS (global route)
      - 0
      - not ended
      - not read

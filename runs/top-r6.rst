@@ -113,10 +113,25 @@ commit after this run). Compared with the touch-up's database, 2,836 of the 2,83
 kept their guides and one was routed anew. The stage ended at 00:48 UTC, 2 h 18 min after it
 began. The detailed route (``make top-route``, twelve threads) started at 01:00 UTC.
 
+A separate session on the stage's final database (global-route parasitics) read::
+
+    u_result_path/pipeline_empty$_SDFFE_PP1P_/D              -127.3 (VIOLATED)
+    u_result_path/in_flight[1]$_SDFFE_PP0P_/D                 -84.5 (VIOLATED)
+    u_result_path/in_flight[0]$_SDFFE_PP0P_/D                 -83.0 (VIOLATED)
+    u_lookup_core/u_update/u_buffer_icg/u_icg/ENA             -70.8 (VIOLATED)
+    u_result_path/in_flight[2]$_SDFFE_PP0P_/D                 -61.0 (VIOLATED)
+    u_lookup_core/g_bank[6].u_arbiter/row_q[4]$_DFF_P_/D      -32.0 (VIOLATED)
+    setup violators: 31 (TNS -846.4 ps), hold violators: 79 (worst -16.3 ps at
+    gen_feed[2].u_feed/key_q[666])
+
+The last full route moved the worst setup path from the clock gate's enable to the result
+path's in-flight count, which had stood behind the clock gate's enable after the touch-up.
+
 =====================================  ===============  ===============
 figure                                 top-r5           top-r6
 =====================================  ===============  ===============
 placed worst slack (flow)              +46.65 ps        +49.06 ps
 trunk's worst lead after the balance   58.1 ps          22.5 ps
 route repair, before: setup / hold     -135.3 / -48.6   -58.5 / -40.3
+end of the global-route stage          not reached      -127.3 / -16.3
 =====================================  ===============  ===============

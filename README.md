@@ -49,7 +49,7 @@ partition's sign-off gives SIGNOFF PASS, 27 checks passed and the rest not appli
 (bank-s4): setup +9.47 ps and hold +7.20 ps.
 
 The top `hlu` is being rebuilt on bank-r10's views, whose register latency is within 0.2 ps of
-bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, setup at -133.6 ps on 21 endpoints (TNS -1.48 ns, worst at the update buffer's clock-gate enable) and hold at -7.5 ps, on the flow's global-route estimates; its detailed route is under way at this commit. The top's last sign-off
+bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, and its final database reads setup -127.3 ps on 31 endpoints (TNS -846.4 ps, worst at `u_result_path/pipeline_empty`) and hold -16.3 ps on 79 endpoints at SS on global-route estimates; its detailed route is under way at this commit. The top's last sign-off
 was SIGNOFF PASS on the layout of run top-e5 (top-s8), against partition views that carried no
 input slew limit and SRAM checks without their derate; that layout and every later one were lost
 with the machine, and their records stay in `runs/`. The ECO stages that closed top-e5 (`make
@@ -60,8 +60,8 @@ it is routed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top at this commit: -133.6 ps on 21 endpoints on global-route parasitics, not routed; top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-r6, top-s8 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top at this commit: -7.5 ps on global-route parasitics; top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-r6, top-s8 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top at this commit: -127.3 ps on 31 endpoints on global-route parasitics, not routed; top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-r6, top-s8 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top at this commit: -16.3 ps at SS on global-route parasitics; top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-r6, top-s8 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placements since top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed, an estimate; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
@@ -111,15 +111,16 @@ it is routed.
 ### Open
 
 - The top is not routed at this commit. Run top-r6 is its rebuild on the flow of commit
-  b35a0eb: its global route has no overflow, and after the stage's repairs setup stands at -133.6 ps on 21 endpoints and hold at -7.5 ps on global-route parasitics. It has not been routed in detail, taken through the ECO stages, signed
+  b35a0eb: its global route has no overflow, and its final database reads setup -127.3 ps on 31 endpoints and hold -16.3 ps on 79 on global-route parasitics. It has not been routed in detail, taken through the ECO stages, signed
   off or flushed, and its hand-off (`make top-handoff`, with the SDC of each mode) has not run on
   a routed database. `signoff/pending` lists it as `hlu_layout`; the `hlu:electrical` row, from
   the lost layouts of top-e5 and top-e6, stays until a top layout is signed off against the
   limited views.
-- The top's worst setup path is the enable of the update buffer's clock gate
-  (`u_lookup_core/u_update/u_buffer_icg/u_icg/ENA`): -61.6 ps after top-r6's tree stage and
-  -133.6 ps at the end of its global-route stage, whose repairs did not reach it (-55.4 ps after
-  top-r5's tree). On earlier layouts the ECO stages closed it. The enable comes from the port
+- The top's setup misses at global route lie in the result path's in-flight count
+  (`u_result_path/pipeline_empty` -127.3 ps, `in_flight[0..2]` -61.0 to -84.5 ps), at the
+  enable of the update buffer's clock gate (`u_lookup_core/u_update/u_buffer_icg/u_icg/ENA`,
+  -70.8 ps; -61.6 ps after the tree stage and -133.6 ps after the touch-up's repair) and in two
+  arbiters' row registers (about -31 ps). On earlier layouts the ECO stages closed such paths. The enable comes from the port
   `upd_valid`, whose budget counts from the band's mean clock arrival (835 ps at SS), through 241
   ps of buffers, long wire and logic, while the gate is clocked 261 ps before that mean, so
   repair of the data path cannot close it; the gate's clock must come later (run top-r6).
