@@ -515,7 +515,7 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - +49.06 placed (flow); -127.3 on global-route parasitics at the stage's end (31
        endpoints)
      - -846.4 (global route)
-     - -16.3 at SS (global route)
+     - -16.3 over both corners (global route)
      - 0
      - not ended
      - not read

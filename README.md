@@ -49,7 +49,7 @@ partition's sign-off gives SIGNOFF PASS, 27 checks passed and the rest not appli
 (bank-s4): setup +9.47 ps and hold +7.20 ps.
 
 The top `hlu` is being rebuilt on bank-r10's views, whose register latency is within 0.2 ps of
-bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, and its final database reads setup -127.3 ps on 31 endpoints (TNS -846.4 ps, worst at `u_result_path/pipeline_empty`) and hold -16.3 ps on 79 endpoints at SS on global-route estimates; its detailed route is under way at this commit. The top's last sign-off
+bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, and its final database reads setup -127.3 ps on 31 endpoints (TNS -846.4 ps, worst at `u_result_path/pipeline_empty`) and hold -16.3 ps on 79 endpoints (worst over both corners) on global-route estimates; its detailed route is under way at this commit. The top's last sign-off
 was SIGNOFF PASS on the layout of run top-e5 (top-s8), against partition views that carried no
 input slew limit and SRAM checks without their derate; that layout and every later one were lost
 with the machine, and their records stay in `runs/`. The ECO stages that closed top-e5 (`make
@@ -61,7 +61,7 @@ it is routed.
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top at this commit: -127.3 ps on 31 endpoints on global-route parasitics, not routed; top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-r6, top-s8 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top at this commit: -16.3 ps at SS on global-route parasitics; top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-r6, top-s8 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top at this commit: -16.3 ps, worst over both corners, on global-route parasitics; top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-r6, top-s8 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placements since top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed, an estimate; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
