@@ -511,7 +511,8 @@ global routing, where it was run. DRC counts come only from detailed routing.
    * - `top-r6 <top-r6.rst>`_
      - hlu
      - rebuilt with spares (810) and derated SRAM checks on bank-r10's views; global-route stage
-       without overflow, trunk within 19.6 ps; detailed route started
+       without overflow, trunk within 19.6 ps; detailed route not ended (11,702 violations
+       after its third pass)
      - +49.06 placed (flow); -127.3 on global-route parasitics at the stage's end (31
        endpoints)
      - -846.4 (global route)

@@ -113,6 +113,15 @@ commit after this run). Compared with the touch-up's database, 2,836 of the 2,83
 kept their guides and one was routed anew. The stage ended at 00:48 UTC, 2 h 18 min after it
 began. The detailed route (``make top-route``, twelve threads) started at 01:00 UTC.
 
+The detailed route's passes, at twelve threads, counted::
+
+    first pass      48,743 violations   (ended 01:33 UTC)
+    second pass     13,415              (ended 02:15 UTC)
+    third pass      11,702              (ended 02:35 UTC)
+
+At that rate it would not converge within the session, and it had not ended when this record
+was written; no routed database of top-r6 was read.
+
 A separate session on the stage's final database (global-route parasitics) read::
 
     u_result_path/pipeline_empty$_SDFFE_PP1P_/D              -127.3 (VIOLATED)

@@ -49,7 +49,7 @@ partition's sign-off gives SIGNOFF PASS, 27 checks passed and the rest not appli
 (bank-s4): setup +9.47 ps and hold +7.20 ps.
 
 The top `hlu` is being rebuilt on bank-r10's views, whose register latency is within 0.2 ps of
-bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, and its final database reads setup -127.3 ps on 31 endpoints (TNS -846.4 ps, worst at `u_result_path/pipeline_empty`) and hold -16.3 ps on 79 endpoints (worst over both corners) on global-route estimates; its detailed route is under way at this commit. The top's last sign-off
+bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, and its final database reads setup -127.3 ps on 31 endpoints (TNS -846.4 ps, worst at `u_result_path/pipeline_empty`) and hold -16.3 ps on 79 endpoints (worst over both corners) on global-route estimates; its detailed route went from 48,743 violations after the first pass to 11,702 after the third (2 h), and had not ended when this was written. The top's last sign-off
 was SIGNOFF PASS on the layout of run top-e5 (top-s8), against partition views that carried no
 input slew limit and SRAM checks without their derate; that layout and every later one were lost
 with the machine, and their records stay in `runs/`. The ECO stages that closed top-e5 (`make
