@@ -518,5 +518,5 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - -846.4 (global route)
      - -16.3 over both corners (global route)
      - 0
-     - not ended
+     - 11,702 after the third pass; not ended
      - not read
