@@ -66,7 +66,9 @@ do-top-cts: top-place
 	$(TOP_STAGES) record hlu cts
 
 # global route with the trunk balanced in its hook; repair and a full route, the trees balanced again on it, a
-# last repair, and a full route again that keeps the balanced clock nets' guides, each in a session of its own
+# last repair, and a full route again that keeps the balanced clock nets' guides (kept as 5_1_grt_guides.odb);
+# then the clock gates with a late enable, a setup fix with a last full route (kept as 5_1_grt_fix.odb), and the
+# partition LEF's obstructions as the top's own, each in a session of its own
 do-top-grt: top-cts
 	$(TOP_STAGES) forget hlu grt
 	$(TOP_ORFS) do-5_1_grt
@@ -76,6 +78,12 @@ do-top-grt: top-cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_touchup.tcl RUN_LOG_NAME_STEM=5_1_grt_touchup
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_touchup.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_clock_guides.tcl RUN_LOG_NAME_STEM=5_1_grt_clock_guides
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_guides.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_gates.tcl RUN_LOG_NAME_STEM=5_1_grt_gates
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_fix.tcl RUN_LOG_NAME_STEM=5_1_grt_fix
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_fix.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_views_obstruction.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt_views_obstruction
 	$(TOP_STAGES) record hlu grt
 
 # detailed route, with the routed database kept aside for the ECO
@@ -86,12 +94,15 @@ do-top-route: top-grt
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_STAGES) record hlu route
 
-# timing ECO from the routed database kept aside, writing 5_route.odb, kept aside as 5_route_eco1.odb
+# timing ECO from the routed database kept aside, with its partition master made equal to the partition's LEF
+# (5_route_eco_in.odb), writing 5_route.odb, kept aside as 5_route_eco1.odb
 do-top-eco: top-route
 	$(TOP_STAGES) forget hlu eco
 	rm -f $(TOP_WORK)/reports/asap7/hlu/base/5_eco.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_views.tcl RUN_LOG_NAME_STEM=5_4_eco_views \
+		HLU_ECO_VIEWS_IN=5_route_pre_eco.odb HLU_ECO_VIEWS_OUT=5_route_eco_in.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
-		HLU_ECO_ODB=5_route_pre_eco.odb HLU_ECO_SPEF=5_eco_before.spef
+		HLU_ECO_ODB=5_route_eco_in.odb HLU_ECO_SPEF=5_eco_before.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		NUM_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \

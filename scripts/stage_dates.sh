@@ -40,9 +40,11 @@ case $level in
             $scripts/top_cts_centre.tcl $scripts/top_cts_balance.tcl $scripts/top_scan_reorder.tcl"
         grt="$scripts/top_route_layers.tcl $scripts/top_route_balance.tcl $scripts/top_band_balance.tcl \
             $scripts/top_trunk_balance.tcl $scripts/top_route_repair.tcl $scripts/top_route_rebalance.tcl \
-            $scripts/top_route_touchup.tcl $scripts/top_route_clock_guides.tcl $scripts/top_clock_guides_common.tcl"
-        eco="$scripts/top_eco.tcl $scripts/top_eco_extract.tcl $scripts/top_eco_gates.tcl $scripts/top_eco_clocks.tcl \
-            $scripts/top_eco_common.tcl $scripts/top_eco_route.tcl $scripts/top_eco_hold.tcl"
+            $scripts/top_route_touchup.tcl $scripts/top_route_clock_guides.tcl $scripts/top_clock_guides_common.tcl \
+            $scripts/top_views_obstruction.tcl $scripts/top_route_gates.tcl $scripts/top_route_fix.tcl \
+            $scripts/top_eco_gates.tcl $scripts/top_eco_common.tcl"
+        eco="$scripts/top_eco.tcl $scripts/top_eco_extract.tcl $scripts/top_eco_clocks.tcl $scripts/top_eco_views.tcl \
+            $scripts/top_eco_route.tcl $scripts/top_eco_hold.tcl"
         eco2="$scripts/top_eco2.tcl"
         eco3="$scripts/top_eco3.tcl"
         final="$scripts/top_layer_rc.tcl"

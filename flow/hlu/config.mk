@@ -101,6 +101,9 @@ export HLU_ECO2_DRIVER_SLEW = 170
 # strip along the partitions, was still in its maze routing after 1 h 50 min on one thread; the plain route of
 # the same nets took 6 min 41 s, with no overflow.
 export HLU_ECO2_ROUTE ?= plain
+# the first ECO's route of its touched nets the same way: on top-r7's routed database the incremental route of the
+# 3,754 nets that the first ECO touched was still running after 1 h 52 min on one thread, and was stopped
+export HLU_ECO_ROUTE ?= plain
 # the third ECO (top_eco3.tcl): a net with a cell pin over the first limit (ps, slow corner) is looked at; its
 # slow pins take a buffer halfway when they lie more than the second distance (um) from the driver; a buffer or
 # inverter on a failing path slower than the third (ps) is resized; the touched nets take guides by the fourth

@@ -1,8 +1,9 @@
 # timing ECO on the routed top: extracted parasitics at both corners, repair, and the changed nets
-# routed again; the routed database before it is kept as 5_route_pre_eco.odb
+# routed again; the routed database before it is kept as 5_route_pre_eco.odb, and the ECO starts from its copy
+# whose partition master equals the partition's LEF (5_route_eco_in.odb, top_eco_views.tcl)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+load_design 5_route_eco_in.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -31,7 +32,11 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
+# HLU_ECO_ROUTE: incremental, or plain (a plain global_route of the touched nets, see top_eco_route.tcl)
+set eco_plain_route [expr {$::env(HLU_ECO_ROUTE) eq "plain"}]
+if {!$eco_plain_route} {
+  global_route -start_incremental
+}
 
 # repairs with the extracted parasitics; new and changed nets take global-route estimates
 set_dont_use $::env(DONT_USE_CELLS)
