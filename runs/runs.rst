@@ -520,3 +520,25 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 11,702 after the third pass; not ended
      - not read
+   * - `top-r7 <top-r7.rst>`_
+     - hlu
+     - top-r6's global-route database on bank-r11's views: clock gate and setup fix, detailed
+       route, final and GDS without the ECO stages; sign-off (top-s11) FAIL: slack, clocks,
+       electrical, macros, levels
+     - -30.3 at global route (26 endpoints); -68.7 in sign-off (81 endpoints)
+     - -218.6 (global route); -1,303 (sign-off)
+     - -76.6 at SS, -24.9 at FF (sign-off)
+     - 0
+     - 0 after nine passes; sign-off DRC clean on its sample
+     - 15,844 (sign-off)
+   * - `top-e8 <top-e8.rst>`_
+     - hlu
+     - first ECO stage on top-r7's routed database: partition master from its LEF, 160 clock
+       buffers on early port-register leaves, 903 slew and 807 hold buffers, plain global route
+       of 3,754 nets without overflow; detailed route started
+     - -3.5 (the ECO's own reading before its route)
+     - not read
+     - +6.1 (the ECO's own reading before its route)
+     - 0
+     - not ended
+     - not read

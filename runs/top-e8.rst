@@ -1,0 +1,67 @@
+=================================================
+top-e8: first ECO stage on top-r7's routed top
+=================================================
+
+The first ECO stage ran on top-r7's routed database (``5_route_pre_eco.odb``) at commit c2c21db, by
+the commands of ``make do-top-eco`` and then ``make do-top-final``, in the clone of top-r7 (not from
+a clean checkout).
+
+Partition master
+================
+
+``top_eco_views.tcl`` gave the eight partition instances the master of bank-r11's LEF and removed
+the 48 obstructions that top-r7 had added in their place::
+
+    views: 8 partition instances take the master of .../build/hlu_bank/views/hlu_bank.lef
+    views: 48 of the top's obstructions over the partitions removed
+    views: obstruction M1 1039 1057 92627 212760
+
+Before the ECO
+==============
+
+The extraction of that database read, with both corners on the one SPEF::
+
+    5_route_eco_in.odb: setup -84.5 ps, hold -76.6 ps, 548 pins over their slew limit
+
+The hold figure and the slew count are sign-off top-s11's; its setup figure was -68.7 ps.
+
+The ECO's edits
+===============
+
+The clock edits read the routed tree at SS (mean arrival 755.8 ps over 16,731 registers). Port
+registers' leaves ran up to 91 ps early, mostly the lane fronts', and 55 leaves took 160 buffers
+ahead of their leaf buffer; registers with a slow clock pin were moved to a nearer leaf (38) or
+given a buffer of their own (23), among them ``gen_feed[2].u_feed/inject_q`` (163.4 ps)::
+
+    clocks: 38 registers moved to a nearer leaf, 23 given a buffer of their own
+    clocks: leaf clknet_leaf_30_clk_regs, 20 port registers -87.5 ps early on average (-88.2 to -86.9), 5 buffers ahead of clkbuf_leaf_30_clk_regs
+    clocks: 160 buffers ahead of 55 leaves
+    clock gates with a late enable: 0
+
+The resizer then inserted 903 slew buffers in 856 nets, resized 81 cells for setup (69 of them to a
+faster threshold voltage) and inserted 807 hold buffers; a last slew repair and 71 midpoint buffers
+followed::
+
+    after timing repair: setup -3.5 ps, hold 6.1 ps, 80 pins over their slew limit
+    hold endpoints short after repair: 0, given a delay cell: 0
+    slew: 71 buffers on nets with pins over their limit, 0 pins left as they are
+    changed or new cells: 2105, locked: 86224
+    nets routed again: 3754
+
+Legalisation moved no cell more than 13.7 um.
+
+Route
+=====
+
+The first start took the touched nets into an incremental global route, as the first ECO stage had
+done on earlier layouts. It was still in that route after 1 h 52 min on one thread and was stopped
+(the edits above, read again, repeated to the tenth of a picosecond). The stage now routes the
+touched nets with a plain global route by default (``HLU_ECO_ROUTE``, as the second and third ECO
+stages do), which took 1 min 26 s and ended without overflow, with the guides of the 2,776 clock
+nets that the ECO left alone put back::
+
+    Total         19532673        175528            0.90%             0 /  0 /  0
+    clock guides: 80326 guide boxes restored
+
+Every net's wires were then destroyed (85,255 nets) and the detailed route started from the guides
+at 17:30 UTC, on twelve threads.

@@ -7,14 +7,14 @@ go to the engine's slow path, which installs and removes entries through the upd
 unit is implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as two levels: the bank
 partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight times.
 
-![hlu routed, run top-e5](runs/hlu_small.png)
+![hlu routed, run top-r7](runs/hlu_r7_routed.png)
 
-The picture is the top's layout of run top-e5, the last top routed and signed off, on a flow and
-partition views older than this commit: the band of the top's own logic along the north side,
-with the request, result and update pins on the north edge and the APB and scan pins on the
-west, and the eight partitions side by side below it, shown as their outlines. The top's
-placement at this commit (run top-r6), with its spare cells in the lookup core, is in
-`runs/hlu_placed.png`. The routed partition of this commit (run bank-r11) is in
+The picture is the top's routed layout of run top-r7, before the ECO stages: the band of the
+top's own logic along the north side, with the request, result and update pins on the north edge
+and the APB and scan pins on the west, and the eight partitions side by side below it, shown as
+their outlines. `runs/hlu_small.png` is the layout of run top-e5, the last top signed off, on an
+older flow and partition views. The top's placement (run top-r6), with its spare cells in the
+lookup core, is in `runs/hlu_placed.png`. The routed partition of this commit (run bank-r11) is in
 `runs/hlu_bank_routed.png`: four key macros in mirrored columns beside the compare column, the
 value macro upright at the south end, and the pins on the north edge. The earlier top routes are
 in `runs/hlu_routed.png` (top-r1), `runs/hlu_r2_routed.png` to `runs/hlu_r4_routed.png` (top-r2
@@ -23,14 +23,14 @@ stages).
 
 ## Status
 
-This section was written after commit 95a61e1, and its figures come from the runs named beside
+This section was written after commit c2c21db, and its figures come from the runs named beside
 them, whose records are in `runs/`. Setup and hold figures at SS and FF that take in paths to or
 from the SRAM macros, as every figure for a whole level does, are estimates, because the SRAM
 model (`fakeram_256x128`) has a typical view only.
 
 The design is not signed off. The partition passes its full sign-off on the flow of this
-commit; the top has been rebuilt on it only as far as its global route, and B0 has not been built at
-either level.
+commit; the top is routed (run top-r7) and fails its sign-off (top-s11), and B0 has not been built
+at either level.
 
 The RTL's logic is frozen at commit 53c3ec6. Since then only simulation checks have changed:
 the assertions in the result path now wait for a reset after scan shift (commit 6e415e6). They
@@ -48,20 +48,37 @@ unchanged, and `make` has not rebuilt the partition from a clean checkout since.
 partition's sign-off gives SIGNOFF PASS, 27 checks passed and the rest not applicable
 (bank-s4): setup +9.47 ps and hold +7.20 ps.
 
-The top `hlu` is being rebuilt on bank-r10's views, whose register latency is within 0.2 ps of
-bank-r11's, with 810 spare cells in the lookup core (run top-r6). Its global-route stage ends without overflow, with the partitions within 19.6 ps of the band's mean clock arrival at both corners, and its final database reads setup -127.3 ps on 31 endpoints (TNS -846.4 ps, worst at `u_result_path/pipeline_empty`) and hold -16.3 ps on 79 endpoints (worst over both corners) on global-route estimates; its detailed route went from 48,743 violations after the first pass to 11,702 after the third (2 h), and had not ended when this was written. The top's last sign-off
-was SIGNOFF PASS on the layout of run top-e5 (top-s8), against partition views that carried no
-input slew limit and SRAM checks without their derate; that layout and every later one were lost
-with the machine, and their records stay in `runs/`. The ECO stages that closed top-e5 (`make
-top-eco` to `make top-eco4`, commits a050693 to 97671c0) and the partition pin ECO (`make
-top-eco-pins`, top-e6, commit 73557c6) stay in the tree and in `make signoff`'s chain; no layout
-at this commit has been through them, and whether the rebuilt top needs them is known only once
-it is routed.
+The top `hlu` was rebuilt from synthesis on bank-r10's views, whose register latency is within
+0.2 ps of bank-r11's and whose pins are the same, with 810 spare cells in the lookup core, through
+its global-route stage (run top-r6). Run top-r7 continued that database on bank-r11's views: the
+update buffer's clock gate took an SLVT cell and one AO21 for its enable, buffers left by earlier
+repairs came off the failing paths, and a full route kept the clock nets' guides, which took setup
+on global-route parasitics from -127.3 ps on 31 endpoints to -30.3 ps on 26, and hold from -16.3
+to -12.0 ps. Its detailed route converged to no violations in nine passes (2 h 5 min), and the
+layout went to GDS without the ECO stages. Its sign-off (top-s11) fails: setup -68.7 ps at SS on
+81 endpoints, hold -76.6 ps at SS and -24.9 ps at FF, mostly in the lane fronts, port skew 83.6 ps
+at SS, clock-pin slew 160.5 ps at TT on 18 pins, 548 input pins over the 320 ps slew limit at SS,
+the partition master's obstructions (the database kept bank-r10's master), and the levels check
+(the partition's own passing run was not in that build). DRC on its sample, LVS, IR drop (1.53%),
+power, bench, equivalence and the rest pass. Top-r7 ran in a clone by the commands of the make
+recipes, not by `make` from a clean checkout, and three of its global-route scripts were lost
+before they were committed; commit c2c21db holds them written again from the run's logs, and on
+top-r6's database the rewritten fix session removes 7 buffers where top-r7's removed 13, so a
+clean rebuild does not repeat this layout (runs/top-r7.rst). The first ECO stage (`make top-eco`,
+with the partition's own LEF master put in first, commit c2c21db) was started on top-r7's routed
+database as run top-e8; see `runs/top-e8.rst` for how far it got.
+
+The top's last SIGNOFF PASS was on the layout of run top-e5 (top-s8), against partition views that
+carried no input slew limit and SRAM checks without their derate; that layout and every later one
+up to top-r6 were lost with the machine, and their records stay in `runs/`. The partition pin ECO
+(`make top-eco-pins`, top-e6, commit 73557c6) stays in the tree outside the stage chain; the
+ECO stages `make top-eco2` to `make top-eco4` (commits a050693 to 97671c0) stay in `make
+signoff`'s chain, and no layout at this commit has been through them.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top at this commit: -127.3 ps on 31 endpoints on global-route parasitics, not routed; top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-r6, top-s8 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top at this commit: -16.3 ps, worst over both corners, on global-route parasitics; top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-r6, top-s8 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top routed without the ECO stages: -68.7 ps on 81 endpoints (top-r7); top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-s11, top-s8 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top routed without the ECO stages: -24.9 ps at FF on 223 endpoints, -76.6 ps at SS (top-r7); top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-s11, top-s8 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placements since top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed, an estimate; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
@@ -69,13 +86,13 @@ it is routed.
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.56% of the top's cells on top-e5 | bank-r6, top-s8 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
-| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 18.6 ps, 29.1 ps (bank-r11); top-e5: 47.8 ps and 39.6 ps at FF in sign-off, and partitions up to 68.6 ps from the mean flat across the levels (the project's own check fails); top-r6 after its trunk balance on global-route parasitics: partitions -0.9 to +22.5 ps from the band's mean | bank-s4, top-s8, top-r6 |
-| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.358% (bank-r11); top 1.65% (top-e5) | bank-s4, top-s8 |
+| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 18.6 ps, 29.1 ps (bank-r11); top-r7 without the ECO stages: 160.5 ps at TT (18 pins over), port skew 83.6 ps at SS (293 registers over 50 ps), 49.3 ps at TT and 28.4 ps at FF; top-e5: 47.8 ps and 39.6 ps at FF in sign-off, and partitions up to 68.6 ps from the mean flat across the levels (the project's own check fails); top-r6 after its trunk balance on global-route parasitics: partitions -0.9 to +22.5 ps from the band's mean | bank-s4, top-s11, top-s8, top-r6 |
+| static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.358% (bank-r11); top 1.53% (top-r7), 1.65% (top-e5) | bank-s4, top-s11, top-s8 |
 | spare cells of about 1% in the lookup core and each compare column | hlu_bank 160 cells, 0.81% of 19,719, in the compare column with 107.1 um2 kept beside them (4.5% of it taken); top 810 cells, 1.12% of 72,604 on the placement, in the lookup core, with no room reserved beyond its region's density | bank-r11, top-r6 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
 | mutants: 26 of 30, and 14 of 20 in control logic | top 30/30 and 20/20; hlu_bank 27/30 and 17/20 from the top's bench, 29/30 and 18/20 with the partition's bench | CI |
 | coverage 90% of lines and branches | hlu_bank 100% and 100%; top 99.7% and 99.6% | CI |
-| about 164,000 placed cells and 40 SRAM macros | 8 x 19,719 cells in the routed partition (bank-r11) and 72,604 in the placed top (top-r6), 230,356 in all, taps and fill aside; 40 macros | bank-r11, top-r6 |
+| about 164,000 placed cells and 40 SRAM macros | 8 x 19,719 cells in the routed partition (bank-r11) and 72,604 in the placed top (top-r6), 230,356 in all, taps and fill aside; the routed top's sign-off counts 86,364 placed cells in it (top-r7, before the ECO stages); 40 macros | bank-r11, top-r6, top-s11 |
 
 ### Closed
 
@@ -88,9 +105,8 @@ it is routed.
   across update reservations.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI).
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  3e06c26 with an empty `HOME`, in 21 minutes beside the top's global route; the commits after it
-  change only documents, records, `signoff/pending` and the wording of one report line of the
-  top's global-route stage.
+  c2c21db with an empty `HOME` and an empty build folder, in 23 minutes beside the top's ECO
+  stage; the commits after it change only documents, records and `signoff/pending`.
 - hlu_bank at this commit: SRAM checks derated in both modes, spare cells, response outputs
   sized, GDS, views one corner a session, and SIGNOFF PASS on the full sign-off with its figures recorded in `runs/signoff.csv` (bank-s4), with the spare, SLVT-share and scan-flush scripts passing on the same layout (run bank-r11). Its hand-off SDC of
   each mode (`make bank-handoff`) holds `scan_en` by case analysis and none of the flow's bounds.
@@ -110,20 +126,18 @@ it is routed.
 
 ### Open
 
-- The top is not routed at this commit. Run top-r6 is its rebuild on the flow of commit
-  b35a0eb: its global route has no overflow, and its final database reads setup -127.3 ps on 31 endpoints and hold -16.3 ps on 79 on global-route parasitics. It has not been routed in detail, taken through the ECO stages, signed
-  off or flushed, and its hand-off (`make top-handoff`, with the SDC of each mode) has not run on
-  a routed database. `signoff/pending` lists it as `hlu_layout`; the `hlu:electrical` row, from
-  the lost layouts of top-e5 and top-e6, stays until a top layout is signed off against the
-  limited views.
-- The top's setup misses at global route lie in the result path's in-flight count
-  (`u_result_path/pipeline_empty` -127.3 ps, `in_flight[0..2]` -61.0 to -84.5 ps), at the
-  enable of the update buffer's clock gate (`u_lookup_core/u_update/u_buffer_icg/u_icg/ENA`,
-  -70.8 ps; -61.6 ps after the tree stage and -133.6 ps after the touch-up's repair) and in two
-  arbiters' row registers (about -31 ps). On earlier layouts the ECO stages closed such paths. The enable comes from the port
-  `upd_valid`, whose budget counts from the band's mean clock arrival (835 ps at SS), through 241
-  ps of buffers, long wire and logic, while the gate is clocked 261 ps before that mean, so
-  repair of the data path cannot close it; the gate's clock must come later (run top-r6).
+- The top is not signed off. Its routed layout (run top-r7) fails sign-off top-s11 on slack,
+  clocks, electrical, macros and levels, with the figures and causes in `runs/top-r7.rst` and
+  `signoff/pending` (`hlu_layout`, `hlu:electrical`). The hold and port-skew misses come from the
+  routed tree's port-register leaves, up to 91 ps ahead of the mean arrival at SS; the first ECO
+  stage pads those leaves, moves or buffers the far clock pins, and repairs setup, hold and slew
+  (run top-e8). No flat timing across the levels, port-skew check of the project, scan flush or
+  SLVT count has run on a routed top at this commit. The hand-off's views check passed on
+  top-r7's layout (`make do-top-handoff`'s commands), whose files are not kept.
+- `make` has not rebuilt the top from a clean checkout at this commit: top-r7 continued top-r6's
+  database in a clone, and its three global-route scripts as committed (c2c21db) were written
+  again after the run; the rewritten setup-fix session removes 7 buffers where the run's removed
+  13, so a rebuild gives another layout.
 - B0 is neither built nor signed off at either level, so `make signoff` cannot pass. For the
   partition (ECO 2, the table-ID wildcard) there is the RTL patch
   `eco/b0/eco2_table_wildcard.patch` and its trial synthesis, which adds 56 cells (run
