@@ -31,7 +31,7 @@ TOP_MAKE := $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile
 .PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 \
 	top-final top-handoff top-image
 .PHONY: do-top-synth do-top-floorplan do-top-place do-top-cts do-top-grt do-top-route do-top-eco do-top-eco2 \
-	do-top-eco3 do-top-eco4 do-top-final do-top-handoff
+	do-top-eco3 do-top-eco4 do-top-final do-top-handoff do-top-eco-droute
 
 top-views:
 	@for view in hlu_bank.lef hlu_bank_slow.lib hlu_bank_fast.lib; do \
@@ -105,6 +105,16 @@ do-top-eco: top-route
 		HLU_ECO_ODB=5_route_eco_in.odb HLU_ECO_SPEF=5_eco_before.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		NUM_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_after.spef
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco1.odb
+	$(TOP_STAGES) record hlu eco
+
+# the first ECO's detailed route run again from the database with its guides, then its extraction, as at the
+# end of do-top-eco; for a route that stopped
+do-top-eco-droute:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_droute.tcl RUN_LOG_NAME_STEM=5_4_eco_droute \
+		NUM_CORES=$(TOP_ROUTE_CORES) HLU_ECO_GUIDES=5_4_eco_guides.odb HLU_ECO_TAG=eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 		HLU_ECO_ODB=5_route.odb HLU_ECO_SPEF=5_eco_after.spef
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco1.odb

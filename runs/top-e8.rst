@@ -63,5 +63,22 @@ nets that the ECO left alone put back::
     Total         19532673        175528            0.90%             0 /  0 /  0
     clock guides: 80326 guide boxes restored
 
-Every net's wires were then destroyed (85,255 nets) and the detailed route started from the guides
-at 17:30 UTC, on twelve threads.
+Every net's wires were then destroyed (85,255 nets), and the detailed router, started in the same
+session, stopped while reading the guides::
+
+    [ERROR DRT-0222] Pin clk_balance_121/Y is not visited by any guide
+
+A start of the route alone in a session of its own, from the database that the stage wrote with its
+guides (``5_4_eco_guides.odb``), stopped the same way. On that database the net of
+``clk_balance_121``, one of the band's balance buffers, had its driver as its only pin and 71
+guides: the clock edits had moved the buffer's one register to another leaf. No other buffer or
+inverter was left so; the update buffer's gate keeps its former OR without a load, as designed.
+Buffers and inverters left without a load are now removed before legalisation
+(``top_eco_dangling.tcl``, sourced by ``top_eco_route.tcl``), and ``make do-top-eco-droute`` runs
+the route again from the guides' database with the same removal (``top_eco_droute.tcl``)::
+
+    dangling: clk_balance_121 (BUFx4f_ASAP7_75t_L) drives no load; removed with clk_balance_121_net
+    dangling: 1 buffers and inverters without a load removed
+
+That route started at 18:24 UTC on twelve threads and passed the guides; its first pass began at
+about 18:31 UTC.

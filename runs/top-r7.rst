@@ -113,6 +113,37 @@ The causes, read on the layout and in the first ECO stage's report:
 - Setup and the SS input slews lie on long feed and write-bus nets, which the ECO stages'
   slew repair and midpoint buffers address.
 
+Flat timing and port skew across the levels
+===========================================
+
+``make flat-timing port-skew`` read sign-off top-s11's netlist and parasitics with those of the
+partition's passing run (bank-s4), one session for each mode and corner. Every session failed::
+
+    FAIL flat timing func slow: 10 groups with negative slack
+    FAIL port skew func slow: 9 level and clock pairs over the limit
+    FAIL flat slew func slow: 548 pins over their slew limit
+
+At SS the top's own paths read setup -95.4 ps on 325 endpoints (-68.7 ps in sign-off, which times
+the partitions by their views) and hold -76.6 ps; at FF, setup +147.7 ps and hold -24.9 ps. Inside
+every partition setup holds (+19.6 to +20.3 ps at SS), but hold misses on the inputs registered
+from the pair feeds (``gen_feed[0].u_feed/lanes_q[0]`` to ``gen_bank[0].u_bank/lanes_q[0]``): -7.9
+to -33.0 ps at SS, and up to -20.6 ps at FF with ``gen_bank[7]`` passing. The cause is the clock:
+at SS the top's registers average 707.4 ps and each partition's 785.5 to 796.4 ps, 78 to 89 ps
+later; each partition's latest register is 75.7 to 86.6 ps after the mean of all registers (the
+limit is 50 ps), and the top's earliest port register (``u_result_path/ev_miss[1]``, 616.6 ps) is 114.2
+ps ahead of the mean of all 26,403 registers (738.0 ps). At FF the partitions are 48.8 to 57.4 ps
+from the mean and the top's ports pass (42.3 ps). At global route (top-r6) the trunk had put the
+partitions within 19.6 ps of the band's mean; on the routed tree the band came out earlier and
+the partitions did not. The first ECO stage pads only the top's early port-register leaves, which
+moves the top's mean toward the partitions but does not bring the partitions themselves earlier.
+
+Scan flush and SLVT share
+=========================
+
+``make scan-flush-top`` on top-r7's final database and bank-r11's: ``scan flush hlu: 23 chains, 0
+failed, 3232 shift cycles in 1168 s``. ``make vt-share-top``: ``PASS SLVT share hlu: 18.53%, limit
+25%`` (15,999 SLVT of 86,364 standard cells).
+
 The scripts written again
 =========================
 

@@ -44,7 +44,8 @@ case $level in
             $scripts/top_views_obstruction.tcl $scripts/top_route_gates.tcl $scripts/top_route_fix.tcl \
             $scripts/top_eco_gates.tcl $scripts/top_eco_common.tcl"
         eco="$scripts/top_eco.tcl $scripts/top_eco_extract.tcl $scripts/top_eco_clocks.tcl $scripts/top_eco_views.tcl \
-            $scripts/top_eco_route.tcl $scripts/top_eco_hold.tcl"
+            $scripts/top_eco_route.tcl $scripts/top_eco_hold.tcl \
+            $scripts/top_eco_dangling.tcl $scripts/top_eco_droute.tcl"
         eco2="$scripts/top_eco2.tcl"
         eco3="$scripts/top_eco3.tcl"
         final="$scripts/top_layer_rc.tcl"

@@ -9,6 +9,10 @@
 # plain global_route takes the place of the incremental one: it routes the nets left without wires, which are the
 # touched nets, and takes the wires of all others as obstructions.
 
+# buffers that the edits left without a load go first (top_eco_dangling.tcl)
+source [file join [file dirname [info script]] top_eco_dangling.tcl]
+eco_remove_dangling_buffers $block
+
 # only new and resized cells move; the rest stay locked through legalisation
 set locked {}
 set changed 0

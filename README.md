@@ -83,7 +83,7 @@ signoff`'s chain, and no layout at this commit has been through them.
 | compare path keeps 150 ps for B0 | 156.8 ps placed, an estimate; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
 | one batch every 3 cycles at 8 banks in the sustained workload | 2.28 cycles (`FIGURE batch_cycles`) | bench, workload run |
-| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 19.56% of the top's cells on top-e5 | bank-r6, top-s8 |
+| SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 18.53% of the top's 86,364 cells on top-r7 (`make vt-share-top`), 19.56% on top-e5 | bank-r6, top-r7, top-s8 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
 | clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 18.6 ps, 29.1 ps (bank-r11); top-r7 without the ECO stages: 160.5 ps at TT (18 pins over), port skew 83.6 ps at SS (293 registers over 50 ps), 49.3 ps at TT and 28.4 ps at FF; top-e5: 47.8 ps and 39.6 ps at FF in sign-off, and partitions up to 68.6 ps from the mean flat across the levels (the project's own check fails); top-r6 after its trunk balance on global-route parasitics: partitions -0.9 to +22.5 ps from the band's mean | bank-s4, top-s11, top-s8, top-r6 |
@@ -131,9 +131,10 @@ signoff`'s chain, and no layout at this commit has been through them.
   `signoff/pending` (`hlu_layout`, `hlu:electrical`). The hold and port-skew misses come from the
   routed tree's port-register leaves, up to 91 ps ahead of the mean arrival at SS; the first ECO
   stage pads those leaves, moves or buffers the far clock pins, and repairs setup, hold and slew
-  (run top-e8). No flat timing across the levels, port-skew check of the project, scan flush or
-  SLVT count has run on a routed top at this commit. The hand-off's views check passed on
-  top-r7's layout (`make do-top-handoff`'s commands), whose files are not kept.
+  (run top-e8). On top-r7's layout the project's scan flush passes (23 chains, 3,232 shift
+  cycles) and the SLVT share is 18.53%; flat timing and port skew fail (below). The hand-off's
+  views check passed on top-r7's layout (`make do-top-handoff`'s commands), whose files are not
+  kept.
 - `make` has not rebuilt the top from a clean checkout at this commit: top-r7 continued top-r6's
   database in a clone, and its three global-route scripts as committed (c2c21db) were written
   again after the run; the rewritten setup-fix session removes 7 buffers where the run's removed
@@ -158,10 +159,14 @@ signoff`'s chain, and no layout at this commit has been through them.
   1.4% of its cells at global placement, and its final share is known only once it is routed.
 - `make signoff` has never run end to end on one commit. The chain has four ECO stages after the
   route, each a whole-die detailed route of about two hours, so it does not fit one session.
-- Flat timing and port skew across the levels failed on top-e5's layout (hold -10.8 ps at SS on
-  two update-port paths, partitions up to 68.6 ps from the mean); the binary trunk balanced at
-  both corners (commits 47ab8b6 and 597e1da) brought the partitions within -0.9 to +22.5 ps of
-  the band's mean on top-r6's global route, not yet measured flat on a routed layout.
+- Flat timing and port skew across the levels fail on top-r7's layout (`make flat-timing
+  port-skew` on sign-off's extraction): at SS the partitions' registers average 78 to 89 ps after
+  the top's (785.5 to 796.4 ps against 707.4 ps), so the pair feeds' transfers into them miss
+  hold by up to 33.0 ps at SS and 20.6 ps at FF, and the partitions' registers stand up to 86.6
+  ps from the mean of all registers (limit 50 ps). The trunk had them within 19.6 ps of the band's
+  mean at global route (top-r6); the first ECO stage does not move the partitions' clock. On
+  top-e5 the same checks failed by less (hold -10.8 ps at SS, partitions up to 68.6 ps from the
+  mean).
 - The partitions' inputs see long slews where one pair feed drives two partitions 105 um apart;
   the views carry the kit's 320 ps limit, so the top's repair and sign-off hold those pins to
   it, and a feed register beside each partition would remove the cause.
