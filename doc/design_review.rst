@@ -73,7 +73,10 @@ come from a second review of the revised plan. Bench runs are named by their
        top-r4 (run top-s3), that of top-e4 after three ECO stages (run top-s6) and that
        of top-e5 after four (run top-s8, SIGNOFF PASS against the partition views of that time),
        whose 23 chains also flush
-       (``make scan-flush-top``, 3,232 shift cycles, none failed).
+       (``make scan-flush-top``, 3,232 shift cycles, none failed). On the routed top
+       of run top-r7 the sign-off's crossings check passes (run top-s11, whose verdict
+       is FAIL on other checks) and the 23 chains flush (3,232 shift cycles, none
+       failed).
    * - DR-5
      - The valid bit is not covered by parity. A cleared row keeps its key and good
        byte parity, so one upset of the valid bit gives a silent hit with a stale

@@ -23,7 +23,7 @@ stages).
 
 ## Status
 
-This section was written after commit c2c21db, and its figures come from the runs named beside
+This section was written after commit 2e5bf00, and its figures come from the runs named beside
 them, whose records are in `runs/`. Setup and hold figures at SS and FF that take in paths to or
 from the SRAM macros, as every figure for a whole level does, are estimates, because the SRAM
 model (`fakeram_256x128`) has a typical view only.
@@ -105,8 +105,9 @@ signoff`'s chain, and no layout at this commit has been through them.
   across update reservations.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI).
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
-  c2c21db with an empty `HOME` and an empty build folder, in 23 minutes beside the top's ECO
-  stage; the commits after it change only documents, records and `signoff/pending`.
+  2e5bf00 with an empty `HOME` and an empty build folder, in 37 minutes at low priority beside the
+  top's ECO route (and on c2c21db before it); the commits after it change only documents,
+  records and `signoff/pending`.
 - hlu_bank at this commit: SRAM checks derated in both modes, spare cells, response outputs
   sized, GDS, views one corner a session, and SIGNOFF PASS on the full sign-off with its figures recorded in `runs/signoff.csv` (bank-s4), with the spare, SLVT-share and scan-flush scripts passing on the same layout (run bank-r11). Its hand-off SDC of
   each mode (`make bank-handoff`) holds `scan_en` by case analysis and none of the flow's bounds.
