@@ -535,10 +535,10 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - hlu
      - first ECO stage on top-r7's routed database: partition master from its LEF, 160 clock
        buffers on early port-register leaves, 903 slew and 807 hold buffers, plain global route
-       of 3,754 nets without overflow; detailed route started
-     - -3.5 (the ECO's own reading before its route)
+       of 3,754 nets without overflow; detailed route (run again after DRT-0222) converged
+     - -20.0 (the stage's extraction, flow SDC)
      - not read
-     - +6.1 (the ECO's own reading before its route)
+     - -31.1 over both corners (the stage's extraction)
      - 0
-     - not ended
+     - 0 after nine passes
      - not read

@@ -80,5 +80,23 @@ the route again from the guides' database with the same removal (``top_eco_drout
     dangling: clk_balance_121 (BUFx4f_ASAP7_75t_L) drives no load; removed with clk_balance_121_net
     dangling: 1 buffers and inverters without a load removed
 
-That route started at 18:24 UTC on twelve threads and passed the guides; its first pass began at
-about 18:31 UTC.
+That route started at 18:24 UTC on twelve threads and passed the guides. It converged to no
+violations in nine passes, 2 h 2 min 39 s at a peak of 32.6 GB::
+
+    violations after each pass: 48,927  13,159  10,634  526  58  13  6  6  0
+
+After the route
+===============
+
+The stage's extraction of the routed database (``5_eco_after.spef``, both corners on one SPEF, flow
+SDC) read::
+
+    5_route.odb: setup -20.0 ps, hold -31.1 ps, 14 pins over their slew limit
+
+against -84.5 ps, -76.6 ps and 548 pins before the stage. The worst setup endpoints are an
+arbiter's row register (``u_lookup_core/g_bank[6].u_arbiter/row_q[5]``, -20.0 ps, timed by the
+flow against the arbitration loop's own 810 ps bound) and the update path's reservation and
+bank-open registers (-14.7 to -15.5 ps). The worst hold endpoint is at the fast corner, the reset
+synchroniser's first stage (``u_control/u_reset_tree/u_core_sync/first_q``, -31.1 ps); the rest
+are within -7.0 ps, and at the slow corner within -2.0 ps. The ECO's own reading before its route
+(setup -3.5 ps, hold +6.1 ps) came from the resizer's estimates for the nets it changed.

@@ -65,8 +65,11 @@ recipes, not by `make` from a clean checkout, and three of its global-route scri
 before they were committed; commit c2c21db holds them written again from the run's logs, and on
 top-r6's database the rewritten fix session removes 7 buffers where top-r7's removed 13, so a
 clean rebuild does not repeat this layout (runs/top-r7.rst). The first ECO stage (`make top-eco`,
-with the partition's own LEF master put in first, commit c2c21db) was started on top-r7's routed
-database as run top-e8; see `runs/top-e8.rst` for how far it got.
+with the partition's own LEF master put in first, commit c2c21db) ran on top-r7's routed database
+as run top-e8: its detailed route converged to no violations, and its own extraction reads setup
+-20.0 ps, hold -31.1 ps (fast corner, the reset synchroniser's first stage) and 14 pins over their
+slew limit, against -84.5 ps, -76.6 ps and 548 pins before it (`runs/top-e8.rst`); its final
+stage and sign-off (top-s12) were running when this was written.
 
 The top's last SIGNOFF PASS was on the layout of run top-e5 (top-s8), against partition views that
 carried no input slew limit and SRAM checks without their derate; that layout and every later one
