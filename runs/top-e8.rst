@@ -100,3 +100,15 @@ bank-open registers (-14.7 to -15.5 ps). The worst hold endpoint is at the fast 
 synchroniser's first stage (``u_control/u_reset_tree/u_core_sync/first_q``, -31.1 ps); the rest
 are within -7.0 ps, and at the slow corner within -2.0 ps. The ECO's own reading before its route
 (setup -3.5 ps, hold +6.1 ps) came from the resizer's estimates for the nets it changed.
+
+Final and GDS
+=============
+
+``make do-top-final``'s commands wrote the final database and report; its GDS merge then stopped
+in KLayout::
+
+    ERROR: RuntimeError: Duplicate MACRO name: hlu_bank (inside MACRO) (line=8, cell=, file=hlu_bank_views.lef) in Layout.read
+
+The merge reads every LEF beside the DEF, and the copy of the partition LEF that
+``top_eco_views.tcl`` had read as a library of its own was still there. With the copy removed, the
+GDS merge ran again and passed (31 s); the script now deletes its copy once it has read it.

@@ -42,6 +42,9 @@ if {$old eq "NULL"} {
 set copy $::env(RESULTS_DIR)/hlu_bank_views.lef
 file copy -force $lef $copy
 read_lef -library $copy
+# the copy goes at once: KLayout's GDS merge reads every LEF beside the DEF, and with this one there it stopped
+# on a duplicate MACRO hlu_bank (run top-e8)
+file delete $copy
 set lib [$db findLib hlu_bank_views]
 if {$lib eq "NULL"} {
   error "views: $lef gave no library"
