@@ -542,3 +542,13 @@ global routing, where it was run. DRC counts come only from detailed routing.
      - 0
      - 0 after nine passes
      - not read
+   * - `top-s12 <top-e8.rst>`_
+     - hlu
+     - sign-off of top-e8: FAIL on slack (1 setup endpoint, hold at the reset input and three
+       update-port inputs); clocks, macros, DRC, LVS and IR pass; 14 slow pins open
+     - -2.7
+     - -2.7
+     - -38.7 at FF, -7.7 at SS
+     - 0
+     - 0, sign-off DRC clean on its sample
+     - not read

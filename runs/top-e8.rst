@@ -112,3 +112,42 @@ in KLayout::
 The merge reads every LEF beside the DEF, and the copy of the partition LEF that
 ``top_eco_views.tcl`` had read as a library of its own was still there. With the copy removed, the
 GDS merge ran again and passed (31 s); the script now deletes its copy once it has read it.
+
+The flow's final report (``6_finish.rpt``, slow and fast corners) read::
+
+    wns max -19.99    tns max -188.17
+    setup violation count 15, hold violation count 16
+    max slew violation count 14, max cap violation count 0
+
+The layout picture is ``runs/hlu_e8_routed.png``.
+
+Sign-off (top-s12)
+==================
+
+``signoff run signoff/hlu.toml -j 12 --record --out build/signoff/top-s12``, with the partition's
+passing run (bank-s4) under ``build/signoff/hlu_bank``. Passed: lock, size, design, structure,
+bench, equivalence, crossings, placement, coverage, grid, macros (the partition master now equals
+its LEF), mutants, RTL, gate-level simulation, power, parasitics, corners, LVS, IR, constraints,
+exceptions, clocks (16 of 16: port skew and clock-pin slew at every corner), SDC and DRC on its
+sample. The routing, levels, goals and record checks had not ended when this was written, so the
+run's verdict line had not been printed; slack had already failed. Failed or open::
+
+    slack       setup/func/SS -2.7 ps, wr_action[3] to gen_feed[0].u_feed/action_q[3]; 1 of 42,401 endpoints
+                hold/func/SS -7.7 ps, upd_key[1] to u_lookup_core/u_update/wr_key[1]; 3 endpoints
+                hold/func/TT -16.8 ps and hold/func/FF -38.7 ps, rst_n to u_control/u_reset_tree/u_core_sync/first_q;
+                1 and 17 endpoints; the same in shift mode
+    electrical  slew at SS: 14 pins over 320 ps, worst gen_bank[2].u_bank/look_row[2] 412.8 ps; 6 at TT and 6 at FF
+                (open: listed in signoff/pending)
+
+From sign-off top-s11 on top-r7 to top-s12: setup -68.7 to -2.7 ps (81 endpoints to 1), hold at SS
+-76.6 to -7.7 ps (761 to 3), at FF -24.9 to -38.7 ps (223 to 17, now on the reset input), port
+skew and clock-pin slew from fail to pass, slew pins at SS from 548 to 14.
+
+The remaining hold misses at TT and FF start at the reset input ``rst_n`` and end at the first
+stage of the core reset synchroniser, which the ECO's hold repair, reading the flow's constraints,
+did not see short; the SS hold misses are on update-port inputs. A further ECO round, with delay
+cells on those inputs and buffers on the 14 slow nets, has not been run: each round of this stage
+routes the whole die again (about 2 h).
+
+``make scan-flush-top`` on this layout: ``scan flush hlu: 23 chains, 0 failed, 3232 shift cycles
+in 1090 s``.

@@ -7,9 +7,10 @@ go to the engine's slow path, which installs and removes entries through the upd
 unit is implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as two levels: the bank
 partition `hlu_bank`, hardened once, and the top `hlu`, which places it eight times.
 
-![hlu routed, run top-r7](runs/hlu_r7_routed.png)
+![hlu routed, run top-e8](runs/hlu_e8_routed.png)
 
-The picture is the top's routed layout of run top-r7, before the ECO stages: the band of the
+The picture is the top's routed layout after its first ECO stage (run top-e8); that of run top-r7,
+before it, is `runs/hlu_r7_routed.png`. The band of the
 top's own logic along the north side, with the request, result and update pins on the north edge
 and the APB and scan pins on the west, and the eight partitions side by side below it, shown as
 their outlines. `runs/hlu_small.png` is the layout of run top-e5, the last top signed off, on an
@@ -23,14 +24,15 @@ stages).
 
 ## Status
 
-This section was written after commit 2e5bf00, and its figures come from the runs named beside
+This section was written after commit f03bf65, and its figures come from the runs named beside
 them, whose records are in `runs/`. Setup and hold figures at SS and FF that take in paths to or
 from the SRAM macros, as every figure for a whole level does, are estimates, because the SRAM
 model (`fakeram_256x128`) has a typical view only.
 
 The design is not signed off. The partition passes its full sign-off on the flow of this
-commit; the top is routed (run top-r7) and fails its sign-off (top-s11), and B0 has not been built
-at either level.
+commit; the top is routed and through its first ECO stage (run top-e8), and its sign-off (top-s12)
+fails on a few slack endpoints (setup -2.7 ps at SS, hold -38.7 ps at FF) with 14 slow pins open,
+and B0 has not been built at either level.
 
 The RTL's logic is frozen at commit 53c3ec6. Since then only simulation checks have changed:
 the assertions in the result path now wait for a reset after scan shift (commit 6e415e6). They
@@ -68,8 +70,13 @@ clean rebuild does not repeat this layout (runs/top-r7.rst). The first ECO stage
 with the partition's own LEF master put in first, commit c2c21db) ran on top-r7's routed database
 as run top-e8: its detailed route converged to no violations, and its own extraction reads setup
 -20.0 ps, hold -31.1 ps (fast corner, the reset synchroniser's first stage) and 14 pins over their
-slew limit, against -84.5 ps, -76.6 ps and 548 pins before it (`runs/top-e8.rst`); its final
-stage and sign-off (top-s12) were running when this was written.
+slew limit, against -84.5 ps, -76.6 ps and 548 pins before it (`runs/top-e8.rst`). Its sign-off
+(top-s12) passes clocks (port skew and clock-pin slew), macros, DRC on its sample, LVS, IR and the
+rest that had ended when this was written (routing, levels, goals and record had not), and fails
+slack: setup -2.7 ps at SS on one endpoint, hold -7.7 ps at SS on three
+update-port inputs, -16.8 ps at TT and -38.7 ps at FF on the reset input into the core reset
+synchroniser (17 endpoints at FF); 14 pins stay over the 320 ps slew limit at SS (open in
+`signoff/pending`). A further ECO round has not been run.
 
 The top's last SIGNOFF PASS was on the layout of run top-e5 (top-s8), against partition views that
 carried no input slew limit and SRAM checks without their derate; that layout and every later one
@@ -80,8 +87,8 @@ signoff`'s chain, and no layout at this commit has been through them.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top routed without the ECO stages: -68.7 ps on 81 endpoints (top-r7); top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-s11, top-s8 |
-| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top routed without the ECO stages: -24.9 ps at FF on 223 endpoints, -76.6 ps at SS (top-r7); top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-s11, top-s8 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps | hlu_bank sign-off: setup WNS +9.47 ps (bank-r11), -7.49 ps before the response outputs were sized (bank-r10); top after its first ECO stage: -2.7 ps on 1 endpoint (top-e8, sign-off top-s12), -68.7 ps on 81 before it (top-r7); top sign-off of top-e5 (older flow and views, SIGNOFF PASS): +5.5 ps | bank-s4, bank-s2, top-s12, top-s11, top-s8 |
+| hold at FF, uncertainty 8 ps | hlu_bank sign-off: +7.20 ps (bank-r11), +2.37 ps (bank-r10); top after its first ECO stage: -38.7 ps at FF on 17 endpoints, all on the reset input, and -7.7 ps at SS on 3 (top-e8, sign-off top-s12); before it -24.9 ps at FF on 223 endpoints and -76.6 ps at SS (top-r7); top-e5: +0.5 ps at FF in sign-off, -10.8 ps at SS flat across the levels (the project's own check) | bank-s4, bank-s2, top-s12, top-s11, top-s8 |
 | arbitration loop keeps 190 ps for B0 | frozen RTL, placed: +126.8 ps over the whole loop, short, because placement repair did not see the loop's 810 ps limit; +240.0 ps once repaired to it. The placements since top-r2 ran with the limit. | eco-trial |
 | compare path keeps 150 ps for B0 | 156.8 ps placed, an estimate; not read again after routing | bank-p1 |
 | latency at most 11 cycles without bank conflicts | 9 cycles (`FIGURE latency_cycles`) | bench, workload run |
@@ -89,7 +96,7 @@ signoff`'s chain, and no layout at this commit has been through them.
 | SLVT at most 25% of cells | 0% in hlu_bank (LVT only); 18.53% of the top's 86,364 cells on top-r7 (`make vt-share-top`), 19.56% on top-e5 | bank-r6, top-r7, top-s8 |
 | partitions start at 46% utilization | 46.0% at floorplan | bank-p2 |
 | outline about 2.5:1, long edge north, channels at most 12 um | die 833.9 x 359.6 um (2.32:1), channels 11.93 um, band 144.7 um | top-r2 floorplan |
-| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 18.6 ps, 29.1 ps (bank-r11); top-r7 without the ECO stages: 160.5 ps at TT (18 pins over), port skew 83.6 ps at SS (293 registers over 50 ps), 49.3 ps at TT and 28.4 ps at FF; top-e5: 47.8 ps and 39.6 ps at FF in sign-off, and partitions up to 68.6 ps from the mean flat across the levels (the project's own check fails); top-r6 after its trunk balance on global-route parasitics: partitions -0.9 to +22.5 ps from the band's mean | bank-s4, top-s11, top-s8, top-r6 |
+| clock-pin slew at TT at most 60 ps, port-register skew within 5% | hlu_bank: 18.6 ps, 29.1 ps (bank-r11); top-e8: sign-off's clock-pin slew and port-skew checks pass at every corner (top-s12); top-r7 without the ECO stages: 160.5 ps at TT (18 pins over), port skew 83.6 ps at SS (293 registers over 50 ps), 49.3 ps at TT and 28.4 ps at FF; top-e5: 47.8 ps and 39.6 ps at FF in sign-off, and partitions up to 68.6 ps from the mean flat across the levels (the project's own check fails); top-r6 after its trunk balance on global-route parasitics: partitions -0.9 to +22.5 ps from the band's mean | bank-s4, top-s12, top-s11, top-s8, top-r6 |
 | static IR drop at most 1% in the partition, 2% at the top | hlu_bank 0.358% (bank-r11); top 1.53% (top-r7), 1.65% (top-e5) | bank-s4, top-s11, top-s8 |
 | spare cells of about 1% in the lookup core and each compare column | hlu_bank 160 cells, 0.81% of 19,719, in the compare column with 107.1 um2 kept beside them (4.5% of it taken); top 810 cells, 1.12% of 72,604 on the placement, in the lookup core, with no room reserved beyond its region's density | bank-r11, top-r6 |
 | ECO 1 and ECO 2 add at most 300 cells each | ECO 2: 56 cells (trial synthesis); ECO 1: 275 cells created and 64 removed when spliced into the placed top of the frozen RTL | eco-trial |
@@ -130,9 +137,13 @@ signoff`'s chain, and no layout at this commit has been through them.
 
 ### Open
 
-- The top is not signed off. Its routed layout (run top-r7) fails sign-off top-s11 on slack,
-  clocks, electrical, macros and levels, with the figures and causes in `runs/top-r7.rst` and
-  `signoff/pending` (`hlu_layout`, `hlu:electrical`). The hold and port-skew misses come from the
+- The top is not signed off. After its first ECO stage (run top-e8) sign-off top-s12 fails slack
+  on 1 setup endpoint (-2.7 ps at SS) and on hold at the reset input into the core reset
+  synchroniser (-38.7 ps at FF, 17 endpoints; -16.8 ps at TT) and three update-port inputs (-7.7
+  ps at SS), and 14 pins stay over the slew limit at SS (worst 412.8 ps, a partition input);
+  `runs/top-e8.rst` and `signoff/pending` (`hlu_layout`, `hlu:electrical`). Before the ECO stage,
+  the routed layout of run top-r7 failed sign-off top-s11 on slack, clocks, electrical, macros
+  and levels (`runs/top-r7.rst`). The hold and port-skew misses come from the
   routed tree's port-register leaves, up to 91 ps ahead of the mean arrival at SS; the first ECO
   stage pads those leaves, moves or buffers the far clock pins, and repairs setup, hold and slew
   (run top-e8). On top-r7's layout the project's scan flush passes (23 chains, 3,232 shift
