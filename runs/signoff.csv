@@ -1,23 +1,23 @@
 name,figure,value
-hlu,batch_cycles_over_target,-0.67
+hlu,batch_cycles_over_target,-0.72
 hlu,bench_banks,8
 hlu,bench_batch_cycles,2.28
 hlu,bench_latency_cycles,9
 hlu,bench_workload_from_ns,1172.8
 hlu,bench_workload_to_ns,5741.6
-hlu,cell_area_um2,15345.9
+hlu,cell_area_um2,16032.1
 hlu,core_area_um2,297184
 hlu,die_area_um2,299912
 hlu,excepted_endpoints,1092
 hlu,exceptions,14
-hlu,hold_slack_ns,0.000512
+hlu,hold_slack_ns,-0.038691
 hlu,max_delays_ns,11
 hlu,period_ns,1
-hlu,power_mw,343.374
-hlu,setup_slack_ns,0.005516
+hlu,power_mw,343.27
+hlu,setup_slack_ns,-0.002739
 hlu,synth_cells,57791
 hlu,timed_endpoints,85577
-hlu,wire_length_um,2.67649e+06
+hlu,wire_length_um,2.7344e+06
 hlu_bank,bench_banks,8
 hlu_bank,bench_batch_cycles,2.28
 hlu_bank,bench_latency_cycles,9

@@ -129,8 +129,13 @@ passing run (bank-s4) under ``build/signoff/hlu_bank``. Passed: lock, size, desi
 bench, equivalence, crossings, placement, coverage, grid, macros (the partition master now equals
 its LEF), mutants, RTL, gate-level simulation, power, parasitics, corners, LVS, IR, constraints,
 exceptions, clocks (16 of 16: port skew and clock-pin slew at every corner), SDC and DRC on its
-sample. The routing, levels, goals and record checks had not ended when this was written, so the
-run's verdict line had not been printed; slack had already failed. Failed or open::
+sample, routing (6 of 6), levels (the partition's run bank-s4 on the same GDS) and goals. The
+verdict line::
+
+    SIGNOFF FAIL hlu (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--record`` the run wrote its 19 figures to ``runs/signoff.csv`` in place of top-e5's. Failed
+or open::
 
     slack       setup/func/SS -2.7 ps, wr_action[3] to gen_feed[0].u_feed/action_q[3]; 1 of 42,401 endpoints
                 hold/func/SS -7.7 ps, upd_key[1] to u_lookup_core/u_update/wr_key[1]; 3 endpoints

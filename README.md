@@ -24,7 +24,7 @@ stages).
 
 ## Status
 
-This section was written after commit f03bf65, and its figures come from the runs named beside
+This section was written after commit 1e95269, and its figures come from the runs named beside
 them, whose records are in `runs/`. Setup and hold figures at SS and FF that take in paths to or
 from the SRAM macros, as every figure for a whole level does, are estimates, because the SRAM
 model (`fakeram_256x128`) has a typical view only.
@@ -72,8 +72,7 @@ as run top-e8: its detailed route converged to no violations, and its own extrac
 -20.0 ps, hold -31.1 ps (fast corner, the reset synchroniser's first stage) and 14 pins over their
 slew limit, against -84.5 ps, -76.6 ps and 548 pins before it (`runs/top-e8.rst`). Its sign-off
 (top-s12) passes clocks (port skew and clock-pin slew), macros, DRC on its sample, LVS, IR and the
-rest that had ended when this was written (routing, levels, goals and record had not), and fails
-slack: setup -2.7 ps at SS on one endpoint, hold -7.7 ps at SS on three
+rest (27 checks), and fails slack: setup -2.7 ps at SS on one endpoint, hold -7.7 ps at SS on three
 update-port inputs, -16.8 ps at TT and -38.7 ps at FF on the reset input into the core reset
 synchroniser (17 endpoints at FF); 14 pins stay over the 320 ps slew limit at SS (open in
 `signoff/pending`). A further ECO round has not been run.
