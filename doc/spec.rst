@@ -1361,6 +1361,11 @@ specification and serves as the testbench's scoreboard. The self-checking testbe
 also written from the specification, in twelve runs, and all 12 pass on the RTL. The run
 of the top's reset of both domains goes on into scan shift, entered with a result held
 against ``res_ready`` and left through both resets, and then checks lookups again.
+Since a core reset clears the counters and only lookups make their events, each run
+reads HIT_COUNT, MISS_COUNT, REPLAY_COUNT and PARITY_COUNT after its first core reset and
+before any batch, and expects 0. The reset run of both domains does the same after each
+of its resets in traffic, while LOOKUP_EN is still 0, so that a slot whose half is left
+pending by the reset shows as replays that no batch made.
 
 Three Murphi models are run by ``make model`` outside CI, at the smallest size at which
 requests collide, and *Lookup core models* gives their sizes, results and what they

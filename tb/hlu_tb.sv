@@ -1202,6 +1202,7 @@ module hlu_tb;
     pclk_cycles(2);
     configure(ctrl, HASH_W'(random32()), HASH_W'(random32()));
     wait_until_ready();
+    expect_no_events("start-up");
   endtask
 
   // counters against the results seen since their last read
@@ -1213,6 +1214,32 @@ module hlu_tb;
     if (read_hits + hits != total_hits || read_misses + misses != total_misses) begin
       fail($sformatf("%s: counters give %0d hits and %0d misses, results gave %0d and %0d", where,
                      read_hits + hits, read_misses + misses, total_hits, total_misses));
+    end
+    read_hits = 0;
+    read_misses = 0;
+    total_hits = 0;
+    total_misses = 0;
+  endtask
+
+  // A core reset clears all four counters, and only lookups make their events. With no batch sent since the
+  // reset, each counter must read 0, however the slots stood when the reset came.
+  task automatic expect_no_events(string where);
+    logic [31:0] value;
+    apb_read(ADDR_HIT, value);
+    if (value != 0) begin
+      fail($sformatf("%s: HIT_COUNT %0d with no batch sent since the core reset", where, value));
+    end
+    apb_read(ADDR_MISS, value);
+    if (value != 0) begin
+      fail($sformatf("%s: MISS_COUNT %0d with no batch sent since the core reset", where, value));
+    end
+    apb_read(ADDR_REPLAY, value);
+    if (value != 0) begin
+      fail($sformatf("%s: REPLAY_COUNT %0d with no batch sent since the core reset", where, value));
+    end
+    apb_read(ADDR_PARITY, value);
+    if (value != 0) begin
+      fail($sformatf("%s: PARITY_COUNT %0d with no batch sent since the core reset", where, value));
     end
     read_hits = 0;
     read_misses = 0;

@@ -1268,7 +1268,11 @@
     apb_expect(ADDR_CTRL, 0, "CTRL after reset");
     apb_expect(ADDR_SEED_A, 0, "SEED_A after reset");
     apb_expect(ADDR_SEED_B, 0, "SEED_B after reset");
-    clk_cycles(SWEEP_CYCLES + 100);
+    // the counters are read during the wait for the sweep, which they must not lengthen
+    fork
+      clk_cycles(SWEEP_CYCLES + 100);
+      expect_no_events("reset values");
+    join
     apb_expect(ADDR_STATUS, STATUS_OUT_OF_RESET | STATUS_SWEEP_DONE | STATUS_COPIED | STATUS_IDLE, "STATUS when idle");
     if (req_ready || upd_ready) begin
       fail("ports ready with CTRL at zero");
@@ -1934,10 +1938,8 @@
       pclk_cycles(2);
       check_copy("release of both resets");
       apb_expect(ADDR_CTRL, 0, "CTRL after both resets");
-      apb_read(ADDR_HIT, value);
-      if (value != 0) begin
-        fail($sformatf("HIT_COUNT %0d after both resets", value));
-      end
+      // LOOKUP_EN is 0 until the configuration below, so no batch has entered since the core reset
+      expect_no_events($sformatf("both resets in traffic, round %0d", k));
       configure(LOOKUP_EN | UPDATE_EN | PARITY_EN, HASH_W'(random32()), HASH_W'(random32()));
       wait_until_ready();
       wait_drained();

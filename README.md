@@ -111,7 +111,13 @@ signoff`'s chain, and no layout at this commit has been through them.
   in CI. The top's reset run goes on into scan shift, entered with a result held against
   `res_ready` and left through both resets; it stopped at `hlu_gather` `held_while_stalled` on
   the RTL before commit 6e415e6 and passes since. The conflict run checks exact replay counts
-  across update reservations.
+  across update reservations. Each of the 12 runs reads the four counters after its first core
+  reset, before any batch, and expects 0, and the reset run of both domains does the same after
+  each of its six resets in traffic; this catches a lane slot whose half is left pending by the
+  reset, which shows only as replays that no batch made. With `pending_a` or `pending_b` of
+  `hlu_lane_queue` reset to 1 in a copy of the RTL, all 12 runs fail on REPLAY_COUNT (5 to 16
+  replays), and the unchanged RTL passes them with seeds 1 to 24 (simulations outside CI, at
+  the commit that added the check).
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI).
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
   2e5bf00 with an empty `HOME` and an empty build folder, in 37 minutes at low priority beside the
@@ -149,6 +155,13 @@ signoff`'s chain, and no layout at this commit has been through them.
   cycles) and the SLVT share is 18.53%; flat timing and port skew fail (below). The hand-off's
   views check passed on top-r7's layout (`make do-top-handoff`'s commands), whose files are not
   kept.
+- The registers run's seed change with the result port held needs at least one batch, accepted
+  between the change's start and its switch, that only the old seeds explain. Over seeds 1 to
+  60 it saw 1 to 4 such batches (1 at 8 seeds); a timeline in which it sees none fails the run
+  on that check, as one did while the counter reads after reset were first being placed (seed
+  3). Gate-level simulation reseeds the bench, so it can meet such a seed.
+- The counter reads after reset have run on the RTL only: gate-level simulation needs the
+  final netlists, which were not rebuilt at this commit.
 - `make` has not rebuilt the top from a clean checkout at this commit: top-r7 continued top-r6's
   database in a clone, and its three global-route scripts as committed (c2c21db) were written
   again after the run; the rewritten setup-fix session removes 7 buffers where the run's removed
