@@ -157,8 +157,9 @@ signoff`'s chain, and no layout at this commit has been through them.
 - The registers run's seed change with the result port held needs at least one batch, accepted
   between the change's start and its switch, that only the old seeds explain. Over seeds 1 to
   60 it saw 1 to 4 such batches (1 at 8 seeds); a timeline in which it sees none fails the run
-  on that check, as one did while the counter reads after reset were first being placed (seed
-  3). Gate-level simulation reseeds the bench, so it can meet such a seed.
+  on that check, and any change to the earlier accesses can bring one about (seed 3 fails with
+  the counter reads after reset placed after the sweep wait rather than beside it). Gate-level
+  simulation reseeds the bench, so it can meet such a seed.
 - The counter reads after reset have run on the RTL only: gate-level simulation needs the
   final netlists, which were not rebuilt at this commit.
 - `make` has not rebuilt the top from a clean checkout at this commit: top-r7 continued top-r6's
