@@ -121,7 +121,7 @@ signoff`'s chain, and no layout at this commit has been through them.
 - A formal check of the valid pair on the partition (`make formal-pair`, in CI).
 - CI (`.ci/run`, which calls `make ci`): 19 of 19 steps passed on a clean checkout of commit
   23d1c14 with an empty `HOME` and an empty build folder, in 54 minutes (and on 2e5bf00 and
-  c2c21db before it); the commit after it changes only this README.
+  c2c21db before it); the commits after it change only this README.
 - hlu_bank at this commit: SRAM checks derated in both modes, spare cells, response outputs
   sized, GDS, views one corner a session, and SIGNOFF PASS on the full sign-off with its figures recorded in `runs/signoff.csv` (bank-s4), with the spare, SLVT-share and scan-flush scripts passing on the same layout (run bank-r11). Its hand-off SDC of
   each mode (`make bank-handoff`) holds `scan_en` by case analysis and none of the flow's bounds.
